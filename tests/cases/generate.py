@@ -100,6 +100,10 @@ class Case:
     def play(self, frames, rng, finish=True):
         for frame in frames:
             if frame.config:
+                # Hold the writes until the earlier frames are accepted, so that they land
+                # between two analysis frames and not inside one.
+                if self.ana_frames:
+                    self.marker("cfg", "ana")
                 for address, values in frame.config:
                     self.write(address, values)
                 self.marker("cfg", "ana")
