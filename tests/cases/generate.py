@@ -432,7 +432,9 @@ def case_heights(model=None):
     rng = random.Random(1005)
     width = 64
     scene = Scene(rng, 110, 880)
-    heights = [33, 33, 33, 97, 97, 52, 52]
+    # Two full-height frames reach every parameter bank, and the short frames after
+    # them carry the frame counters past 16.
+    heights = [33, 33, 33, 97, 97, 52, 52, 1556, 1556] + [32] * 12
     frames = []
     for number, (height, (gain, offset)) in enumerate(zip(heights, flicker_sequence(rng, len(heights)))):
         reference = scene.render(width, height, rng, drift=0.3 * number)
@@ -445,7 +447,9 @@ def case_heights(model=None):
         frames.append(Frame(reference, current, chroma(width, height, number), config=config))
     case.play(frames, rng)
     case.summary = ("W = 64 with a last block row of 1 line (H = 33 in three frames back to back, "
-                    "then H = 97) and of 20 lines (H = 52).")
+                    "then H = 97) and of 20 lines (H = 52), two full-height frames (H = 1556) that "
+                    "use every parameter bank, and twelve one-row frames (H = 32) that take the "
+                    "frame numbers past 16.")
     return case
 
 
