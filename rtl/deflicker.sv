@@ -1,6 +1,6 @@
 // Intensity deflicker unit: block-wise gain and offset fit, field cleaning and smoothing, and correction.
 module deflicker #(
-  parameter int MUL_WIDTH = 16
+  parameter int MUL_WIDTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
