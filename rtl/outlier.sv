@@ -102,10 +102,11 @@ module outlier (
   logic        ring_enable;
   logic [7:0]  ring_address;
   logic [31:0] ring_data;
+  logic [31:0] ring_capture;
 
   // WINDOW
   window_state_t      window_state;
-  logic [1:0]         load_phase;
+  logic [2:0]         load_phase;
   logic [6:0]         load_column;
   logic [5:0]         filter_row;
   logic               row_parity;
@@ -246,14 +247,14 @@ module outlier (
 
     if (window_state == WINDOW_LOAD && column_exists) begin
       case (load_phase)
-        2'd0: begin
+        3'd0: begin
           read_enable = 1'b1;
         end
-        2'd1: begin
+        3'd1: begin
           read_enable = (filter_row != 6'd0);
           read_slot   = above_slot;
         end
-        2'd2: begin
+        3'd2: begin
           read_enable = ~row_last;
           read_slot   = below_slot;
         end
@@ -280,6 +281,11 @@ module outlier (
     .read_data  (ring_data)
   );
 
+  // The ring's read data is registered at the macro, because its access time leaves no room for the sums.
+  always_ff @(posedge gated_clk) begin
+    ring_capture <= ring_data;
+  end
+
   // WINDOW CONTROL
   assign centre_slot   = filter_row[1:0];
   assign above_slot    = centre_slot - 2'd1;
@@ -298,25 +304,25 @@ module outlier (
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       window_state <= WINDOW_IDLE;
-      load_phase   <= 2'd0;
+      load_phase   <= 3'd0;
       load_column  <= 7'd0;
       filter_row   <= 6'd0;
     end else begin
       case (window_state)
         WINDOW_IDLE: begin
           if (window_start) begin
-            load_phase   <= 2'd0;
+            load_phase   <= 3'd0;
             load_column  <= 7'd0;
             window_state <= WINDOW_LOAD;
           end
         end
 
         WINDOW_LOAD: begin
-          if (!column_exists || load_phase == 2'd3) begin
-            load_phase   <= 2'd0;
+          if (!column_exists || load_phase == 3'd4) begin
+            load_phase   <= 3'd0;
             window_state <= WINDOW_SUM;
           end else begin
-            load_phase <= load_phase + 2'd1;
+            load_phase <= load_phase + 3'd1;
           end
         end
 
@@ -348,8 +354,8 @@ module outlier (
   end
 
   // WINDOW COLUMNS
-  assign above_fit = (filter_row != 6'd0) ? valid_fit(ring_data) : 32'd0;
-  assign below_fit = row_last ? 32'd0 : valid_fit(ring_data);
+  assign above_fit = (filter_row != 6'd0) ? valid_fit(ring_capture) : 32'd0;
+  assign below_fit = row_last ? 32'd0 : valid_fit(ring_capture);
 
   always_ff @(posedge gated_clk) begin
     if (window_state == WINDOW_IDLE && window_start) begin
@@ -361,15 +367,15 @@ module outlier (
         right_column <= '0;
       end else begin
         case (load_phase)
-          2'd1: begin
-            right_column.centre <= valid_fit(ring_data);
+          3'd2: begin
+            right_column.centre <= valid_fit(ring_capture);
           end
-          2'd2: begin
+          3'd3: begin
             right_column.count  <= {1'b0, above_fit[31]};
             right_column.gain   <= {1'b0, above_fit[15:0]};
             right_column.offset <= 16'($signed(above_fit[30:16]));
           end
-          2'd3: begin
+          3'd4: begin
             right_column.count  <= right_column.count + {1'b0, below_fit[31]};
             right_column.gain   <= right_column.gain + {1'b0, below_fit[15:0]};
             right_column.offset <= right_column.offset + 16'($signed(below_fit[30:16]));
