@@ -1,0 +1,90 @@
+# STAGES
+# Each stage reruns when the hash of its inputs changes, and every later stage follows.
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN := deflicker
+BUILD := build/$(DESIGN)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+        WORK_HOME=$(BUILD) THREADS=$(THREADS)
+SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
+SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
+
+.PHONY: all synth scan floorplan place check-floorplan clean FORCE
+all: place check-floorplan
+
+synth: $(BUILD)/synth.done
+scan: $(BUILD)/scan.done
+floorplan: $(BUILD)/floorplan.done
+place: $(BUILD)/place.done
+
+# INPUT HASHES
+
+# Lines of the config's DESIGN section and of the named section.
+config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# DESIGN" || $$0 == "\# $(1)") } keep' flow/config.mk
+
+# Rewrite the stamp only when the hash differs, so that its date moves only with its content.
+define write_stamp
+@mkdir -p $(BUILD)
+@{ $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+$(BUILD)/synth.inputs: FORCE
+	$(call write_stamp, cat $(sort $(wildcard rtl/*.sv)) constraints/deflicker.sdc; \
+	  $(call config_section,SYNTHESIS); yosys -V)
+
+$(BUILD)/scan.inputs: $(BUILD)/synth.done FORCE
+	$(call write_stamp, cat $(SYNTH_RESULTS)/1_2_yosys.v flow/scan.tcl; \
+	  $(call config_section,SCAN); openroad -version)
+
+$(BUILD)/floorplan.inputs: $(BUILD)/scan.done FORCE
+	$(call write_stamp, cat $(SCAN_NETLIST) constraints/deflicker.sdc \
+	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl; $(call config_section,FLOORPLAN))
+
+$(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
+	$(call write_stamp, cat $(BUILD)/floorplan.inputs flow/connect.tcl scripts/check_placement.tcl; \
+	  $(call config_section,PLACEMENT))
+
+# SYNTHESIS
+
+$(BUILD)/synth.done: $(BUILD)/synth.inputs
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=synth clean_synth
+	$(ORFS) FLOW_VARIANT=synth do-yosys-canonicalize do-yosys
+	touch $@
+
+# SCAN
+
+$(BUILD)/scan.done: $(BUILD)/scan.inputs
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=synth RUN_SCRIPT=flow/scan.tcl RUN_LOG_NAME_STEM=1_3_scan run
+	touch $@
+
+# FLOORPLAN
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=base clean_synth clean_floorplan
+	$(ORFS) FLOW_VARIANT=base do-yosys do-1_synth do-floorplan
+	touch $@
+
+# PLACEMENT
+
+$(BUILD)/place.done: $(BUILD)/place.inputs
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=base clean_place
+	$(ORFS) FLOW_VARIANT=base do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+# A failed check of the placed design stops the flow.
+	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=scripts/check_placement.tcl RUN_LOG_NAME_STEM=3_6_check run
+	touch $@
+
+# CHECKS
+
+check-floorplan: $(BUILD)/place.done
+	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan run
+
+clean:
+	rm -rf $(BUILD)

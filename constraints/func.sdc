@@ -1,0 +1,2 @@
+set scan_enable 0
+source [file join [file dirname [info script]] deflicker.sdc]

@@ -1,0 +1,70 @@
+# DESIGN
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = deflicker
+export DESIGN_NICKNAME = deflicker
+
+THREADS ?= 8
+export NUM_CORES = $(THREADS)
+
+export SDC_FILE = constraints/deflicker.sdc
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Synthesis and every single-corner step use the slow corner, where the clock is specified.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SYNTHESIS
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ABC's area script maps for delay and gives faster logic on this kit than the speed script.
+export ABC_AREA = 1
+
+# SCAN
+
+# The layout starts from the scan-inserted netlist, which revision 2 keeps frozen.
+export SCAN_NETLIST ?= $(WORK_HOME)/$(DESIGN_NAME)_scan.v
+export SCAN_CHAINS = 8
+export SCAN_UNITS = u_stats u_solver u_outlier u_smoother u_params u_correct u_control
+ifneq ($(FLOW_VARIANT),synth)
+export SYNTH_NETLIST_FILES = $(SCAN_NETLIST)
+endif
+
+# FLOORPLAN
+
+# Utilization is cells and macros over the core of the routed design. The cell area of the scan
+# netlist grows by about a quarter through repair, the clock tree and hold cells.
+export FLOORPLAN_UTILIZATION ?= 50
+export FLOORPLAN_ASPECT_RATIO ?= 2
+export FLOORPLAN_CELL_GROWTH ?= 1.25
+export FLOORPLAN_NORTH_CUT ?= 0
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+
+# The pin script runs as the track hook, right after the core is made, and lays the tracks first.
+export MAKE_TRACKS = flow/pins.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Synthesis adds about one buffer for every four cells. The floorplan removes them and repair
+# adds back what timing needs.
+export REMOVE_ABC_BUFFERS = 1
+
+# PLACEMENT
+
+export POST_RESIZE_TCL = flow/connect.tcl

@@ -1,0 +1,2 @@
+# Buffers and resized cells come without supply connections. Join them by the grid's rules.
+global_connect
