@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/deflicker/results/1_synth.v"
-odb = "build/deflicker/results/6_final.odb"
-gds = "build/deflicker/results/6_final.gds"
+synth = "build/deflicker/results/ihp-sg13g2/deflicker/synth/1_2_yosys.v"
+odb = "build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.odb"
+gds = "build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
