@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
 SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
 
-.PHONY: all synth scan floorplan place check-floorplan clean FORCE
+.PHONY: all synth scan floorplan place check-floorplan picture clean FORCE
 all: place check-floorplan
 
 synth: $(BUILD)/synth.done
@@ -88,3 +88,10 @@ check-floorplan: $(BUILD)/place.done
 
 clean:
 	rm -rf $(BUILD)
+
+# PICTURE
+
+picture: $(BUILD)/place.done
+	mkdir -p $(BUILD)/picture runs
+	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/3_4_place_resized.odb BOXES=$(BUILD)/picture/placed.boxes openroad -exit -no_init scripts/layout_boxes.tcl
+	BOXES=$(BUILD)/picture/placed.boxes OUT=runs/placed.png WIDTH=800 HEIGHT=420 klayout -zz -r scripts/layout_picture.py

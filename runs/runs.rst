@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run below decided something, and each has a short record beside this
+table. Slack is at the slow corner (1.08 V, 125 C) with placement parasitics
+and ideal clocks, in the flow's own SDC (``scan_en`` free) unless the record
+says otherwise. Hold is not repaired before the clock tree, so its figures
+at placement are shown only to track them. No run has reached global
+routing yet, so overflow and DRC counts are not available.
+
+=========  ==========  ========  ========  ========  ========  =====  =============  =======
+run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
+=========  ==========  ========  ========  ========  ========  =====  =============  =======
+synth-1    synthesis   n/a       n/a       n/a       n/a       n/a    508,236        dd1f779
+place-1    placement   -2.95     -44.51    n/a       n/a       n/a    696,998        dd1f779
+place-2    placement   -0.52     -35.47    -0.65     n/a       n/a    700,404        c14e87a
+place-3    placement   -0.20     -1.06     n/a       n/a       n/a    n/a            c14e87a
+place-4    placement   -0.19     -0.42     -0.65     n/a       n/a    695,855        32583f6
+=========  ==========  ========  ========  ========  ========  =====  =============  =======
+
+The flow scripts were still being written during place-1 to place-3, and
+were first committed with place-4, so those runs used scripts that are not
+in the history. synth-1 is a Yosys and ABC count outside the flow (cell area
+before scan).
