@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
 SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
 
-.PHONY: all synth scan floorplan place check-floorplan picture clean FORCE
+.PHONY: all synth scan floorplan place check-floorplan picture cts route final clean FORCE
 all: place check-floorplan
 
 synth: $(BUILD)/synth.done
@@ -95,3 +95,44 @@ picture: $(BUILD)/place.done
 	mkdir -p $(BUILD)/picture runs
 	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/3_4_place_resized.odb BOXES=$(BUILD)/picture/placed.boxes openroad -exit -no_init scripts/layout_boxes.tcl
 	BOXES=$(BUILD)/picture/placed.boxes OUT=runs/placed.png WIDTH=800 HEIGHT=420 klayout -zz -r scripts/layout_picture.py
+
+# CLOCK TREE, ROUTING AND FINAL
+
+cts: $(BUILD)/cts.done
+route: $(BUILD)/route.done
+final: $(BUILD)/final.done
+
+$(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
+	$(call write_stamp, cat $(BUILD)/place.inputs flow/cts.tcl; $(call config_section,CLOCK TREE))
+
+$(BUILD)/route.inputs: $(BUILD)/cts.done FORCE
+	$(call write_stamp, cat $(BUILD)/cts.inputs flow/fastroute.tcl flow/antenna.tcl; \
+	  $(call config_section,ROUTING))
+
+$(BUILD)/cts.done: $(BUILD)/cts.inputs
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=base clean_cts
+	$(ORFS) FLOW_VARIANT=base do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	touch $@
+
+$(BUILD)/route.done: $(BUILD)/route.inputs
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=base clean_route
+	$(ORFS) FLOW_VARIANT=base do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(BUILD)/final.done: $(BUILD)/route.done
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=base do-final do-gds
+	touch $@
+
+# SCAN SHIFT
+
+.PHONY: scan-shift four-state
+scan-shift: $(BUILD)/scan.done
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST)
+
+# FOUR-STATE RESET
+
+four-state:
+	python3 scripts/four_state_reset.py

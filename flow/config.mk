@@ -68,3 +68,18 @@ export REMOVE_ABC_BUFFERS = 1
 # PLACEMENT
 
 export POST_RESIZE_TCL = flow/connect.tcl
+
+# CLOCK TREE
+
+# The kit's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export DEFLICKER_SDC = constraints/deflicker.sdc
+export POST_CTS_TCL = flow/cts.tcl
+
+# ROUTING
+
+export FASTROUTE_TCL = flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
