@@ -106,7 +106,7 @@ $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
 	$(call write_stamp, cat $(BUILD)/place.inputs flow/cts.tcl; $(call config_section,CLOCK TREE))
 
 $(BUILD)/route.inputs: $(BUILD)/cts.done FORCE
-	$(call write_stamp, cat $(BUILD)/cts.inputs flow/fastroute.tcl flow/antenna.tcl; \
+	$(call write_stamp, cat $(BUILD)/cts.inputs flow/antenna.tcl; \
 	  $(call config_section,ROUTING))
 
 $(BUILD)/cts.done: $(BUILD)/cts.inputs

@@ -5,8 +5,9 @@ Each run below decided something, and each has a short record beside this
 table. Slack is at the slow corner (1.08 V, 125 C) with placement parasitics
 and ideal clocks, in the flow's own SDC (``scan_en`` free) unless the record
 says otherwise. Hold is not repaired before the clock tree, so its figures
-at placement are shown only to track them. No run has reached global
-routing yet, so overflow and DRC counts are not available.
+at placement are shown only to track them. The clock tree figures are
+taken before the post-tree repair. No run has finished global routing yet,
+so overflow and DRC counts are not available.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -16,6 +17,8 @@ place-1    placement   -2.95     -44.51    n/a       n/a       n/a    696,998   
 place-2    placement   -0.52     -35.47    -0.65     n/a       n/a    700,404        c14e87a
 place-3    placement   -0.20     -1.06     n/a       n/a       n/a    n/a            c14e87a
 place-4    placement   -0.19     -0.42     -0.65     n/a       n/a    695,855        32583f6
+cts-1      clock tree  -1.82     -39.42    -3.01     n/a       n/a    763,447        5b2718f
+route-1    global rt.  n/a       n/a       n/a       2         n/a    763,447        5b2718f
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
