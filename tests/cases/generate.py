@@ -453,6 +453,9 @@ def case_heights(model=None):
     return case
 
 
+ALPHA_STEPS = [64, 200, 32, 256, 96, 160]
+
+
 def case_sizechange(model=None):
     case = Case("sizechange", model)
     rng = random.Random(1006)
@@ -465,8 +468,11 @@ def case_sizechange(model=None):
         config = ()
         if number == 0:
             config = setup(width, height)
-        elif sizes[number] != sizes[number - 1]:
-            config = [(dm.ADDRESS_FRAME_SIZE, [dm.frame_size_word(width, height)])]
+        else:
+            # A new ALPHA with every frame, so that each field must take its own record's value.
+            config = [(dm.ADDRESS_ALPHA, [ALPHA_STEPS[number]])]
+            if sizes[number] != sizes[number - 1]:
+                config.append((dm.ADDRESS_FRAME_SIZE, [dm.frame_size_word(width, height)]))
         frames.append(Frame(reference, current, chroma(width, height, number), config=config))
     case.play(frames, rng)
     model = case.model
