@@ -11,7 +11,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
 SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
 
-.PHONY: all synth scan floorplan place check-floorplan picture cts route final clean FORCE
+.PHONY: all synth scan floorplan place check-floorplan picture cts route final clock-report clean FORCE
 all: place check-floorplan
 
 synth: $(BUILD)/synth.done
@@ -136,3 +136,10 @@ scan-shift: $(BUILD)/scan.done
 
 four-state:
 	python3 scripts/four_state_reset.py
+
+# CLOCK REPORT
+
+# Insertion delay and skew over all sinks, SRAM clock pins included, at each corner.
+clock-report: $(BUILD)/cts.done
+	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/4_cts.odb CORNER=slow openroad -exit -no_init scripts/clock_report.tcl
+	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/4_cts.odb CORNER=fast openroad -exit -no_init scripts/clock_report.tcl

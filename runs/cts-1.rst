@@ -16,11 +16,20 @@ hold in particular is unrepaired here.
     --------------
        2.28 setup skew
 
+The project's own report (``make clock-report``, placement parasitics,
+every register and SRAM clock pin, rising and falling edges)::
+
+    corner slow: insertion delay 3.815 ns (limit 3.0), earliest sink 2.521 ns, skew 1.285 ns (limit 0.6)
+    FAIL: insertion delay over the limit
+    FAIL: skew over the limit
+    corner fast: insertion delay 1.853 ns (limit 3.0), earliest sink 1.320 ns, skew 0.530 ns (limit 0.6)
+    PASS
+
 =======================================  ========  =========
 figure                                   limit     cts-1
 =======================================  ========  =========
-insertion delay, latest sink (ns)        3.0       3.45
-skew between registers and gates (ns)    0.6       about 2.0
+insertion delay, latest sink, slow (ns)  3.0       3.82
+skew over all sinks, slow (ns)           0.6       1.29
 worst setup slack (ns)                               -1.82
 worst hold slack, before repair (ns)                 -3.01
 standard cell area (um2)                             763,447
