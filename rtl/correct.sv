@@ -727,6 +727,7 @@ module correct (
   end
 
   // ACTIVITY
+  // The registered cin_tready stands for a port transfer, so that no port input reaches the gate.
   assign activity = (fetch_busy & (reserved != 3'(DEPTH)))
                   | (~fetch_busy & (sm_field != fetch_frame))
                   | (|slot_valid)
@@ -734,7 +735,7 @@ module correct (
                   | difference_valid
                   | product_valid
                   | vertical_valid
-                  | push
+                  | cin_tready
                   | beat_valid
                   | horizontal_valid
                   | multiply_valid
