@@ -727,7 +727,6 @@ module correct (
   end
 
   // ACTIVITY
-  // The registered cin_tready stands for a port transfer, so that no port input reaches the gate.
   assign activity = (fetch_busy & (reserved != 3'(DEPTH)))
                   | (~fetch_busy & (sm_field != fetch_frame))
                   | (|slot_valid)
@@ -735,7 +734,7 @@ module correct (
                   | difference_valid
                   | product_valid
                   | vertical_valid
-                  | cin_tready
+                  | push
                   | beat_valid
                   | horizontal_valid
                   | multiply_valid
