@@ -19,6 +19,7 @@ place-3    placement   -0.20     -1.06     n/a       n/a       n/a    n/a       
 place-4    placement   -0.19     -0.42     -0.65     n/a       n/a    695,855        32583f6
 cts-1      clock tree  -1.82     -39.42    -3.01     n/a       n/a    763,447        5b2718f
 route-1    global rt.  n/a       n/a       n/a       2         n/a    763,447        5b2718f
+place-5    placement   -1.71     -2.10     n/a       n/a       n/a    693,671        81a9880
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
