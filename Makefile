@@ -103,7 +103,7 @@ route: $(BUILD)/route.done
 final: $(BUILD)/final.done
 
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
-	$(call write_stamp, cat $(BUILD)/place.inputs flow/cts.tcl; $(call config_section,CLOCK TREE))
+	$(call write_stamp, cat $(BUILD)/place.inputs flow/clock_tree.tcl flow/clock_balance.tcl flow/cts.tcl; $(call config_section,CLOCK TREE))
 
 $(BUILD)/route.inputs: $(BUILD)/cts.done FORCE
 	$(call write_stamp, cat $(BUILD)/cts.inputs flow/antenna.tcl; \
@@ -143,3 +143,12 @@ four-state:
 clock-report: $(BUILD)/cts.done
 	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/4_cts.odb CORNER=slow openroad -exit -no_init scripts/clock_report.tcl
 	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/4_cts.odb CORNER=fast openroad -exit -no_init scripts/clock_report.tcl
+
+# DESIGN REPORT
+
+# Utilization and the timing at the SRAM pins of the routed design, at both corners.
+.PHONY: design-report
+design-report: ODB ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
+design-report: SPEF ?= $(wildcard $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef)
+design-report:
+	ODB=$(ODB) $(if $(SPEF),SPEF=$(SPEF)) openroad -exit -no_init scripts/design_report.tcl

@@ -71,11 +71,16 @@ export POST_RESIZE_TCL = flow/connect.tcl
 
 # CLOCK TREE
 
+# The project's clock structure (flow/clock_tree.tcl) sets the heads and the trunk and hands the
+# tree builder only the distribution and the leaf trees; the post-tree hook balances the heads.
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
 export DEFLICKER_SDC = constraints/deflicker.sdc
+export DEFLICKER_BALANCE = flow/clock_balance.tcl
+export PRE_CTS_TCL = flow/clock_tree.tcl
 export POST_CTS_TCL = flow/cts.tcl
 
 # ROUTING

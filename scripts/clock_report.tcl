@@ -15,6 +15,10 @@ foreach size {64x64 256x32 512x64} {
 read_db $::env(ODB)
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Insertion delay and spread are nominal arrivals. The 5% on-chip variation derate belongs to the
+# timing checks, and would add a tenth of the insertion delay to the spread.
+unset_timing_derate
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {

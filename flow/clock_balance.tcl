@@ -1,0 +1,200 @@
+# Balancing of the clock heads, sourced by the post-tree hook with the SDC read and the clock
+# propagated. Each head (clock gate, head buffer of free-running registers, SRAM clock pin) gets
+# buffers at its input until the mean arrival at its registers, or at the SRAM pin, is within
+# half a buffer's delay of the latest head's. The heads are kept in the database by flow/clock_tree.tcl.
+
+set ::clock_heads [[odb::dbStringProperty_find [ord::get_db_block] clock_heads] getValue]
+
+set ::clock_balance_cell sg13g2_buf_4
+if {![info exists ::clock_balance_rounds]} { set ::clock_balance_rounds 6 }
+
+# Input pins of the sinks below a net: the search follows the buffers the tree builder added.
+proc clock_leaf_pins {net} {
+  set pins {}
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        # The tree builder's dummy loads are buffers with nothing on their output.
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend stack $output
+        }
+        continue
+      }
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc clock_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 821 "clock pin $pin_name not found"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    utl::error FLW 822 "no arrival at clock pin $pin_name"
+  }
+  return $arrival
+}
+
+# Earliest and latest arrival at a head's sinks, in ns.
+proc clock_head_range {head} {
+  lassign $head pin leaf_net
+  if {$leaf_net eq ""} {
+    set arrival [clock_arrival $pin]
+    return [list $arrival $arrival]
+  }
+  set net [[ord::get_db_block] findNet $leaf_net]
+  set arrivals {}
+  foreach sink [clock_leaf_pins $net] {
+    lappend arrivals [clock_arrival $sink]
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Heads are balanced on the middle of their sinks' range, which keeps the spread over all sinks
+# smallest.
+proc clock_head_arrival {head} {
+  lassign [clock_head_range $head] earliest latest
+  return [expr {($earliest + $latest) / 2}]
+}
+
+# The net that drives a head's input pin.
+proc clock_head_net {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 823 "head pin $pin_name not found"
+  }
+  return $iterm
+}
+
+proc clock_balance_heads {} {
+  set cell $::clock_balance_cell
+  set rounds $::clock_balance_rounds
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step 0.15
+  set added 0
+  array set before {}
+  array set inserted {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    array set arrival {}
+    foreach head $::clock_heads {
+      set arrival([lindex $head 0]) [clock_head_arrival $head]
+    }
+    set values {}
+    foreach name [array names arrival] {
+      lappend values $arrival($name)
+    }
+    # The target is the latest head before any buffer went in. Chasing a head that overshoots
+    # would raise every other head by a buffer a round.
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    if {$round == 1} {
+      set target $latest
+    }
+
+    # The delay that one buffer gave in the last round, as the median over the heads.
+    set deltas {}
+    foreach name [array names inserted] {
+      if {$inserted($name) > 0} {
+        lappend deltas [expr {($arrival($name) - $before($name)) / $inserted($name)}]
+      }
+    }
+    if {[llength $deltas] > 0} {
+      set step [lindex [lsort -real $deltas] [expr {[llength $deltas] / 2}]]
+      set step [expr {max($step, 0.03)}]
+    }
+    puts [format "Clock balance round %d: heads from %.3f to %.3f ns, %.3f ns a buffer" \
+      $round $earliest $latest $step]
+    if {$round == 1} {
+      foreach head $::clock_heads {
+        set name [lindex $head 0]
+        lassign [clock_head_range $head] early late
+        puts [format "  %-40s input %.3f ns, registers %.3f to %.3f ns" $name [clock_arrival $name] $early $late]
+      }
+    }
+    array unset inserted
+    array set inserted {}
+    foreach head $::clock_heads {
+      set name [lindex $head 0]
+      set count [expr {int(round(($target - $arrival($name)) / $step))}]
+      if {$count <= 0} {
+        continue
+      }
+      set before($name) $arrival($name)
+      set inserted($name) $count
+      lassign [[clock_head_net $name] getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        set iterm [clock_head_net $name]
+        set net [$iterm getNet]
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [sta::find_pin $name] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clk_balance -net_name clk_balance
+        incr added
+      }
+    }
+    if {[array size inserted] == 0} {
+      break
+    }
+  }
+  puts [format "Clock balance: %d buffers, latest head %.3f ns, spread %.3f ns" \
+    $added $latest [expr {$latest - $earliest}]]
+}
+
+# Every net from the clock port to the heads' inputs.
+proc clock_root_nets {} {
+  set block [ord::get_db_block]
+  array set heads {}
+  foreach head $::clock_heads {
+    set heads([lindex $head 0]) 1
+  }
+  set nets {}
+  set stack [list [$block findNet clk]]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {![info exists heads($name)] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend stack $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_assign_root_rule {} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule CLOCK_ROOT] eq "NULL"} {
+    create_ndr -name CLOCK_ROOT \
+      -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
+      -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
+  }
+  set nets [clock_root_nets]
+  foreach net $nets {
+    assign_ndr -ndr CLOCK_ROOT -net [$net getName]
+  }
+  puts "Clock root rule: [llength $nets] nets at double width and spacing"
+}
+
+if {$::clock_balance_rounds > 0} { clock_balance_heads }
+if {$::clock_balance_rounds > 0} { detailed_placement }
