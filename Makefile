@@ -5,7 +5,7 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 DESIGN := deflicker
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
         WORK_HOME=$(BUILD) THREADS=$(THREADS)
 SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
@@ -152,3 +152,12 @@ design-report: ODB ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
 design-report: SPEF ?= $(wildcard $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef)
 design-report:
 	ODB=$(ODB) $(if $(SPEF),SPEF=$(SPEF)) openroad -exit -no_init scripts/design_report.tcl
+
+# IDLE POWER
+
+IDLE_POWER_ODB ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
+IDLE_POWER_SPEF ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef
+
+.PHONY: idle-power
+idle-power:
+	python3 scripts/idle_power.py --odb $(IDLE_POWER_ODB) --spef $(IDLE_POWER_SPEF)

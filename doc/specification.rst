@@ -385,9 +385,11 @@ There is one clock and no crossing. Each unit has one clock gate at its root,
 and the parameter store has one more for each bank channel, open only while
 an access to that bank is in flight. A gate is a ``clock_gate`` wrapper of
 ``sg13g2_slgcp_1`` whose test enable is ``scan_en`` and whose enable is the
-unit's activity ORed with the registered reset. With both streams stalled and
-the back end finished, only the control interface, the stream input
-registers and the clock trunk toggle.
+unit's activity ORed with the registered reset. No port input reaches a gate
+enable: registers that change on a port transfer (the stream input buffers,
+and the correction unit's input framing counters) run on the free clock.
+With both streams stalled and the back end finished, only the control
+interface, the stream input registers and the clock trunk toggle.
 
 SRAM clocks are not gated. Each SRAM wrapper holds ``A_REN`` and ``A_WEN`` low
 whenever ``A_MEN`` is low, forces ``A_MEN`` low while ``scan_en`` is high,

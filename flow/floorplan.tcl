@@ -24,6 +24,12 @@ set core_area [expr {($cell_area * $::env(FLOORPLAN_CELL_GROWTH) + $macro_area) 
 set core_width [expr {ceil(sqrt($core_area * $::env(FLOORPLAN_ASPECT_RATIO)) / $site_width) * $site_width}]
 set nominal_height [expr {ceil($core_width / $::env(FLOORPLAN_ASPECT_RATIO) / $row_height) * $row_height}]
 
+# From RTL freeze the outline is fixed, so that both revisions share it.
+if {[info exists ::env(FLOORPLAN_CORE_WIDTH)] && $::env(FLOORPLAN_CORE_WIDTH) ne ""} {
+  set core_width $::env(FLOORPLAN_CORE_WIDTH)
+  set nominal_height $::env(FLOORPLAN_CORE_HEIGHT)
+}
+
 # Revision 2 loses a strip of the die on the north side and keeps the south-west origin.
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]

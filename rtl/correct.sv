@@ -407,7 +407,7 @@ module correct (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       primed <= 1'b0;
     end else if (vertical_valid & vertical_slot.prime) begin
@@ -450,6 +450,7 @@ module correct (
 
   // INPUT FRAMING
   // Beats are counted as they enter the buffer, so that ready falls right after a frame's last beat.
+  // These registers and primed run on the free clock, so that no port input reaches the clock gate.
   logic        push;
   logic        input_frame;
   logic [10:0] input_x;
@@ -465,7 +466,7 @@ module correct (
   assign input_end      = push & input_frame & input_line_end & (input_y == input_last_y);
   assign input_allow    = primed | (input_frame & ~input_end);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       input_frame <= 1'b0;
       input_x     <= '0;
@@ -488,7 +489,7 @@ module correct (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (input_starting) begin
       input_last_col <= fetch_last_col;
       input_last_y   <= fetch_last_line;
@@ -734,7 +735,6 @@ module correct (
                   | difference_valid
                   | product_valid
                   | vertical_valid
-                  | push
                   | beat_valid
                   | horizontal_valid
                   | multiply_valid
