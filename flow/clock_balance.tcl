@@ -5,7 +5,7 @@
 
 set ::clock_heads [[odb::dbStringProperty_find [ord::get_db_block] clock_heads] getValue]
 
-set ::clock_balance_cell sg13g2_buf_4
+set ::clock_balance_cell sg13g2_buf_1
 if {![info exists ::clock_balance_rounds]} { set ::clock_balance_rounds 6 }
 
 # Input pins of the sinks below a net: the search follows the buffers the tree builder added.
@@ -140,13 +140,16 @@ proc clock_balance_heads {} {
         set net [$iterm getNet]
         insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [sta::find_pin $name] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clk_balance -net_name clk_balance
+          -buffer_name clk_balance_buffer -net_name clk_balance_net
         incr added
       }
     }
     if {[array size inserted] == 0} {
       break
     }
+
+    # A chain goes in at one point, and legalising spreads it; the next round measures it spread.
+    detailed_placement
   }
   puts [format "Clock balance: %d buffers, latest head %.3f ns, spread %.3f ns" \
     $added $latest [expr {$latest - $earliest}]]
@@ -189,12 +192,68 @@ proc clock_assign_root_rule {} {
       -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
       -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
   }
-  set nets [clock_root_nets]
+  # Only the trunk keeps the rule. On the distribution nets it stopped the antenna repair's
+  # rerouting with a heap underflow (GRT-0183, run route-3).
+  set nets {}
+  foreach net [clock_root_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clk_trunk_* [[$driver getInst] getName]]} {
+      lappend nets $net
+    }
+  }
   foreach net $nets {
     assign_ndr -ndr CLOCK_ROOT -net [$net getName]
   }
   puts "Clock root rule: [llength $nets] nets at double width and spacing"
 }
 
-if {$::clock_balance_rounds > 0} { clock_balance_heads }
+# The trees of the free-running registers and the balance buffers never stop, so they use small
+# buffers: with the tree builder's buf_16 and buf_4 for balance they took 2.3 of the 3.0 mW that
+# the ungated tree drew at the typical corner (cts-2).
+proc clock_shrink_free_trees {} {
+  set block [ord::get_db_block]
+  set small [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach head $::clock_heads {
+    lassign $head pin leaf_net
+    if {![string match clk_head_* $pin]} {
+      continue
+    }
+    set stack [list [$block findNet $leaf_net]]
+    while {[llength $stack] > 0} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        # Only the leaf buffers, which drive registers nearby, get the small buffer. The upper
+        # levels drive long wires, and small buffers there spread the arrivals.
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set leaf 1
+        foreach load [$output getITerms] {
+          if {[$load getIoType] eq "INPUT" && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+            set leaf 0
+          }
+        }
+        if {$leaf} {
+          $inst swapMaster $small
+          incr count
+        } else {
+          lappend stack $output
+        }
+      }
+    }
+  }
+  puts "Clock trees of the free-running registers: $count leaf buffers to sg13g2_buf_4"
+}
+
+if {$::clock_balance_rounds > 0} {
+  clock_shrink_free_trees
+  clock_balance_heads
+}
 if {$::clock_balance_rounds > 0} { detailed_placement }

@@ -124,7 +124,7 @@ set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
 for {set i $stages} {$i >= 1} {incr i -1} {
   set y [expr {$trunk_top_y - ($trunk_top_y - $trunk_end_y) * ($i - 1) / ($stages - 1)}]
   insert_buffer -buffer_cell sg13g2_buf_16 -net clk -load_pins $loads \
-    -location [list $pin_x $y] -buffer_name clk_trunk_$i -net_name clk_trunk_$i
+    -location [list $pin_x $y] -buffer_name clk_trunk_buffer_$i -net_name clk_trunk_$i
   set trunk_net [[$block findITerm [get_full_name [lindex $loads 0]]] getNet]
   if {$i == $stages} {
     set ::clock_trunk_end $trunk_net

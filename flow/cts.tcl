@@ -8,7 +8,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
-# Root nets, from the port to the heads, get twice the width and spacing. The rule is given after
-# repair, which can stop on rules given earlier.
+# The trunk gets twice the width and spacing. The rule is given after repair, which can stop on
+# rules given earlier.
 clock_assign_root_rule
 global_connect

@@ -24,6 +24,17 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["ana_tdata[10]", "ana_tdata[11]", "ana_tdata[12]", "ana_tdata[13]", "ana_tdata[14]", "ana_tdata[15]", "ana_tdata[26]", "ana_tdata[27]", "ana_tdata[28]", "ana_tdata[29]", "ana_tdata[30]", "ana_tdata[31]",
+         "cin_tdata[10]", "cin_tdata[11]", "cin_tdata[12]", "cin_tdata[13]", "cin_tdata[14]", "cin_tdata[15]", "cin_tdata[26]", "cin_tdata[27]", "cin_tdata[28]", "cin_tdata[29]", "cin_tdata[30]", "cin_tdata[31]"]
+reason = "the stream beat carries two 10-bit samples in bits 9:0 and 25:16; the other bits are not used"
+
+[[allow]]
+what = "constant_output"
+names = ["cout_tdata[10]", "cout_tdata[11]", "cout_tdata[12]", "cout_tdata[13]", "cout_tdata[14]", "cout_tdata[15]", "cout_tdata[26]", "cout_tdata[27]", "cout_tdata[28]", "cout_tdata[29]", "cout_tdata[30]", "cout_tdata[31]"]
+reason = "the corrected beat carries two 10-bit samples in bits 9:0 and 25:16; the other bits are zero"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

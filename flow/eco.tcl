@@ -1,0 +1,76 @@
+# Repair on the routed database with extracted parasitics, as a stage of its own between routing
+# and the final report. It reads 5_route_eco_input.odb, which the Makefile keeps as the router's
+# output, and writes 5_route.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_eco_input.odb 5_route.sdc
+
+set ::clock_tree_built 1
+source $::env(DEFLICKER_SDC)
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco_input.spef
+read_spef $::env(RESULTS_DIR)/5_route_eco_input.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# STATE BEFORE
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_clock_nets -max_wire_length 300
+repair_design
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_route -end_incremental
+
+# Nets of new, resized or moved cells lose their wires, so that the router connects them anew.
+array set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] &&
+      [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [lindex $before($name) 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set touched([$net getName]) $net
+    }
+  }
+}
+foreach name [array names touched] {
+  set wire [$touched($name) getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [array size touched] nets to route again"
+
+# ROUTING
+global_connect
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
