@@ -10,8 +10,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
         WORK_HOME=$(BUILD) THREADS=$(THREADS)
 SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
 SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
+RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 
-.PHONY: all synth scan floorplan place check-floorplan picture cts route final clock-report clean FORCE
+.PHONY: all synth scan floorplan place check-floorplan picture cts route eco final clock-report clean FORCE
 all: place check-floorplan
 
 synth: $(BUILD)/synth.done
@@ -100,6 +101,7 @@ picture: $(BUILD)/place.done
 
 cts: $(BUILD)/cts.done
 route: $(BUILD)/route.done
+eco: $(BUILD)/eco.done
 final: $(BUILD)/final.done
 
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
@@ -119,9 +121,20 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=base clean_route
 	$(ORFS) FLOW_VARIANT=base do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_input.odb
 	touch $@
 
-$(BUILD)/final.done: $(BUILD)/route.done
+# The repair on the routed database reads the router's output and writes 5_route.odb again.
+$(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
+	$(call write_stamp, cat $(BUILD)/route.inputs flow/eco.tcl)
+
+$(BUILD)/eco.done: $(BUILD)/eco.inputs
+	rm -f $@
+	test -f $(RESULTS)/5_route_eco_input.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_input.odb
+	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	touch $@
+
+$(BUILD)/final.done: $(BUILD)/eco.done
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=base do-final do-gds
 	touch $@
