@@ -391,6 +391,13 @@ and the correction unit's input framing counters) run on the free clock.
 With both streams stalled and the back end finished, only the control
 interface, the stream input registers and the clock trunk toggle.
 
+The clock tree has a trunk of three buffers from the north clock pin down
+the centre column to the core's middle row. Each clock gate stands at the
+centroid of its registers, each unit's free-running registers have one head
+buffer, and each SRAM clock pin is a head of its own. Buffers at the heads'
+inputs balance the heads on the middle of their registers' arrivals, and the
+trunk is routed at double width and spacing.
+
 SRAM clocks are not gated. Each SRAM wrapper holds ``A_REN`` and ``A_WEN`` low
 whenever ``A_MEN`` is low, forces ``A_MEN`` low while ``scan_en`` is high,
 ties the BIST pins off and ties ``A_DLY`` high.
@@ -422,7 +429,10 @@ macro area                                1.302 mm2
 Floorplan
 ---------
 
-The floorplan follows the data flow from west to east.
+The core is 2886.24 x 1443.96 um. It was fixed from the cell area after the
+clock tree (761,000 um2, with 2% for repair at routing) and the SRAMs'
+1,302,162 um2, so that cells and macros fill 50% of it. The floorplan
+follows the data flow from west to east.
 
 - West: the statistics front end beside the ``ana_`` pins, S0 to S3 as two
   pairs facing shared pin channels, and below them the ring SRAM with the

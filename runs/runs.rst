@@ -5,9 +5,10 @@ Each run below decided something, and each has a short record beside this
 table. Slack is at the slow corner (1.08 V, 125 C) with placement parasitics
 and ideal clocks, in the flow's own SDC (``scan_en`` free) unless the record
 says otherwise. Hold is not repaired before the clock tree, so its figures
-at placement are shown only to track them. The clock tree figures are
-taken before the post-tree repair. No run has finished global routing yet,
-so overflow and DRC counts are not available.
+at placement are shown only to track them. cts-1's figures are from before
+the post-tree repair, cts-2's and cts-3's from after it. route-2's slack is
+sign-off's (extracted parasitics, 5% derate); its DRC count is in its
+record.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -20,6 +21,10 @@ place-4    placement   -0.19     -0.42     -0.65     n/a       n/a    695,855   
 cts-1      clock tree  -1.82     -39.42    -3.01     n/a       n/a    763,447        5b2718f
 route-1    global rt.  n/a       n/a       n/a       2         n/a    763,447        5b2718f
 place-5    placement   -1.71     -2.10     n/a       n/a       n/a    693,671        81a9880
+cts-2      clock tree  +0.012    0.00      +0.030    n/a       n/a    761,400        4a1738b
+route-2    final       -4.221    -66.35    -0.025    0         0      773,194        4a1738b
+route-3    det. route  -0.054    -0.1      +0.032    0         0      n/a            d194843
+cts-3      clock tree  +0.002    0.00      +0.031    n/a       n/a    n/a            d846f2f
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
