@@ -125,6 +125,8 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	touch $@
 
 # The repair on the routed database reads the router's output and writes 5_route.odb again.
+# It is not yet part of make final: its router stops on the first routing's pin access jogs
+# (DRT-1010, run eco-1).
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
 	$(call write_stamp, cat $(BUILD)/route.inputs flow/eco.tcl)
 
@@ -134,7 +136,7 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	touch $@
 
-$(BUILD)/final.done: $(BUILD)/eco.done
+$(BUILD)/final.done: $(BUILD)/route.done
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=base do-final do-gds
 	touch $@

@@ -90,7 +90,7 @@ What follows
 - The outline is fixed for the next runs at 2886.24 x 1443.96 um, so that
   about 765,000 um2 of cells and the SRAMs give 50%.
 - ``flow/eco.tcl`` repairs the routed database with extracted parasitics;
-  its first use on this database is recorded separately if it finishes.
+  its first use on this database stopped in the router (eco-1).
 - The read multiplexer, the clock-tree fanout at the tree builder's root
   buffers, the clock slew at the multiplexer's output registers and the
   RTL comparison of ``u_control.counter`` remain open (``signoff/pending``).

@@ -24,6 +24,7 @@ place-5    placement   -1.71     -2.10     n/a       n/a       n/a    693,671   
 cts-2      clock tree  +0.012    0.00      +0.030    n/a       n/a    761,400        4a1738b
 route-2    final       -4.221    -66.35    -0.025    0         0      773,194        4a1738b
 route-3    det. route  -0.054    -0.1      +0.032    0         0      n/a            d194843
+eco-1      ECO         -0.48     n/a       +0.032    n/a       n/a    n/a            d846f2f
 cts-3      clock tree  +0.002    0.00      +0.031    n/a       n/a    n/a            d846f2f
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
