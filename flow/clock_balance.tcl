@@ -252,7 +252,56 @@ proc clock_shrink_free_trees {} {
   puts "Clock trees of the free-running registers: $count leaf buffers to sg13g2_buf_4"
 }
 
+# The tree builder can leave 16 loads on the root buffer of a small tree, twice the kit's fanout
+# limit (route-2). Such loads are split by position among new buffers of the driver's kind.
+proc clock_split_fanout {} {
+  set limit $::env(CTS_CLUSTER_SIZE)
+  set split 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -real -index 0 $loads]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lassign $load x y name
+        lappend pins [sta::find_pin $name]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [$net getName] \
+        -load_pins $pins -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+        -buffer_name clk_split_buffer -net_name clk_split_net
+    }
+    incr split
+  }
+  puts "Clock fanout: $split nets split to at most $limit loads"
+}
+
 if {$::clock_balance_rounds > 0} {
+  clock_split_fanout
   clock_shrink_free_trees
   clock_balance_heads
 }
