@@ -44,3 +44,8 @@ Repair after the tree: setup +0.002 ns, 803 hold buffers. At global route
 the worst setup slack was -0.265 ns (a parameter store capture register)
 and hold repair left -0.216 ns at one channel's write data register. The
 run was still in detailed routing when this was written.
+
+After route-2's sign-off showed a fanout of 16 at eight of the tree
+builder's root buffers, the post-tree hook splits every clock net over 8
+loads. Run on cts-3's database before repair, it left no clock net over 8
+loads, with insertion 2.61 ns and spread 0.36 ns at slow, 0.37 ns at fast.
