@@ -61,7 +61,13 @@ Yosys refused the final netlist. The verdict lines, with the failures:
           gatesim, power, routing, ir (each failed only because its pending row had nothing to hold)
 
 The last ten were still listed as pending from before routing, so the tool
-asked for their rows to be removed. DRC and LVS are given in the run table.
+asked for their rows to be removed. LVS passed (12 of 13 items, the last
+one again a stale pending row), with the SRAMs as the kit's black boxes.
+DRC had not finished when this record was written: after 1 h 46 min two
+groups of the deck (the latch-up rules and the main extra group) were
+still running, and the groups that had finished (front end, back end,
+wells and four extra groups) reported no violation. The run's verdict
+line was therefore not reached.
 
 The project's own scripts on the same database, with the flow's extracted
 parasitics:

@@ -7,8 +7,8 @@ and ideal clocks, in the flow's own SDC (``scan_en`` free) unless the record
 says otherwise. Hold is not repaired before the clock tree, so its figures
 at placement are shown only to track them. cts-1's figures are from before
 the post-tree repair, cts-2's and cts-3's from after it. route-2's slack is
-sign-off's (extracted parasitics, 5% derate); its DRC count is in its
-record.
+sign-off's (extracted parasitics, 5% derate); its DRC count is the
+router's, since sign-off's DRC had not finished.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
