@@ -443,9 +443,9 @@ follows the data flow from west to east.
 - East: the seven banks as an array flush east and 40 um under the north
   edge, two columns of four rows (E0 E1, O0 O1, E2 E3, O2), rows paired face
   to face so that each channel holds an even and an odd bank's capture
-  registers, hold cells and address copy.
+  registers, the channel's select registers, hold cells and address copy.
 - South-east, under the array: the correction datapath and the parameter
-  store's read multiplexers, with ``cin_`` pins on the south edge below it
+  store's output multiplexer, with ``cin_`` pins on the south edge below it
   and ``cout_`` pins on the east edge beside it.
 
 No west or east pin lies in the top 8% of the height, because the second
@@ -508,12 +508,17 @@ Parameter store
 ~~~~~~~~~~~~~~~
 
 The correction reads with ``cor_req``, ``cor_row`` (top row ``p0``) and
-``cor_col``. It is always granted, and ``cor_rvalid`` comes 4 cycles later
+``cor_col``. It is always granted, and ``cor_rvalid`` comes 5 cycles later
 with the words of rows ``p0`` and ``p0 + 1`` (``p0 + 1`` is read from the
 other parity's banks, and is undefined past row 48). The statistics unit
 (``sta_``) and the smoother (``smo_``) hold their request until ``gnt`` and
-get ``rvalid`` 4 cycles after the grant. A smoother write carries a 32-bit
+get ``rvalid`` 5 cycles after the grant. A smoother write carries a 32-bit
 half and its half select. Accesses take effect in grant order.
+
+The five cycles are the address register, the macro read, the capture
+register at the macro's pins, a register in each pin channel that selects
+that channel's even and odd word, and the output register. Only the four
+channel words cross the bank array, each from a register.
 
 Progress signals
 ~~~~~~~~~~~~~~~~

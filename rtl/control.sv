@@ -416,9 +416,9 @@ module control (
   end
 
   // STATUS COUNTERS
-  logic [7:0]  counter_event;
-  logic [7:0]  counter_clear;
-  logic [31:0] counter [8];
+  logic [7:0]       counter_event;
+  logic [7:0]       counter_clear;
+  logic [7:0][31:0] counter_value;
 
   assign counter_event = {ev_cor_error, ev_ana_error, ev_no_update, ev_outlier, ev_sparse, ev_rejected, ev_cor_frame_done, ev_ana_frame_done};
 
@@ -431,14 +431,18 @@ module control (
   assign counter_busy = (|counter_event) | (|counter_clear);
 
   // A clear wins over an event in the same cycle, and that event is lost.
-  always_ff @(posedge counter_clock) begin
-    for (int i = 0; i < 8; i++) begin
+  for (genvar i = 0; i < 8; i++) begin : gen_counter
+    logic [31:0] count;
+
+    always_ff @(posedge counter_clock) begin
       if (reset | counter_clear[i]) begin
-        counter[i] <= 32'd0;
+        count <= 32'd0;
       end else if (counter_event[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+        count <= count + 32'd1;
       end
     end
+
+    assign counter_value[i] = count;
   end
 
   // READ MULTIPLEXER
@@ -455,14 +459,14 @@ module control (
       ADDRESS_ALPHA:             read_value = {23'd0, alpha};
       ADDRESS_START_MARGIN:      read_value = {16'd0, start_margin};
       ADDRESS_STATUS:            read_value = {6'd0, cor_active, ana_frame_active, cor_frame, sm_field, ana_frame_number};
-      8'h11:                     read_value = counter[0];
-      8'h12:                     read_value = counter[1];
-      8'h13:                     read_value = counter[2];
-      8'h14:                     read_value = counter[3];
-      8'h15:                     read_value = counter[4];
-      8'h16:                     read_value = counter[5];
-      8'h17:                     read_value = counter[6];
-      8'h18:                     read_value = counter[7];
+      8'h11:                     read_value = counter_value[0];
+      8'h12:                     read_value = counter_value[1];
+      8'h13:                     read_value = counter_value[2];
+      8'h14:                     read_value = counter_value[3];
+      8'h15:                     read_value = counter_value[4];
+      8'h16:                     read_value = counter_value[5];
+      8'h17:                     read_value = counter_value[6];
+      8'h18:                     read_value = counter_value[7];
       default:                   read_value = 32'd0;
     endcase
   end

@@ -229,9 +229,9 @@ module correct (
   end
 
   // REQUEST AND SLOT DELAY
-  // Slot flags follow the store's 4-cycle read latency in a shift register.
-  logic [4:0] slot_valid;
-  slot_t [4:0] slot;
+  // Slot flags follow the store's 5-cycle read latency in a shift register.
+  logic [5:0] slot_valid;
+  slot_t [5:0] slot;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -241,7 +241,7 @@ module correct (
       slot_valid <= '0;
     end else begin
       cor_req    <= slot_issue & ~fetch_tail;
-      slot_valid <= {slot_valid[3:0], slot_issue};
+      slot_valid <= {slot_valid[4:0], slot_issue};
       if (slot_issue) begin
         cor_row <= line_top_row;
         cor_col <= fetch_col;
@@ -257,7 +257,7 @@ module correct (
       slot[0].half   <= fetch_frame[0];
       slot[0].weight <= line_weight;
     end
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       slot[stage] <= slot[stage-1];
     end
   end
@@ -275,13 +275,13 @@ module correct (
   logic [14:0] read_offset_top;
   logic [14:0] read_offset_bottom;
 
-  assign top_word = slot[4].half ? cor_rdata_top[63:32] : cor_rdata_top[31:0];
+  assign top_word = slot[5].half ? cor_rdata_top[63:32] : cor_rdata_top[31:0];
 
   always_comb begin
-    if (slot[4].weight == 6'd0) begin
+    if (slot[5].weight == 6'd0) begin
       bottom_word = top_word;
     end else begin
-      bottom_word = slot[4].half ? cor_rdata_bot[63:32] : cor_rdata_bot[31:0];
+      bottom_word = slot[5].half ? cor_rdata_bot[63:32] : cor_rdata_bot[31:0];
     end
   end
 
@@ -289,12 +289,12 @@ module correct (
     if (reset) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= slot_valid[4];
+      read_valid <= slot_valid[5];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    read_slot          <= slot[4];
+    read_slot          <= slot[5];
     read_gain_top      <= top_word[15:0];
     read_gain_bottom   <= bottom_word[15:0];
     read_offset_top    <= top_word[30:16];
@@ -755,7 +755,7 @@ module correct (
       assert (~pixel_take | (queue_count != 3'd0));
       assert (~segment_push | (queue_count != 3'(DEPTH)) | segment_pop);
       assert (queue_count <= reserved);
-      assert (cor_rvalid == (slot_valid[4] & ~slot[4].tail));
+      assert (cor_rvalid == (slot_valid[5] & ~slot[5].tail));
       assert (fetch_lead <= 8'd1);
       assert (~(vertical_valid & vertical_slot.prime & (primed | input_starting)));
     end

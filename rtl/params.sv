@@ -269,12 +269,12 @@ module params (
   // READ TAGS
   logic       gated_clock;
   logic       busy;
-  logic [2:0] tag_cor;
-  logic [2:0] tag_sta;
-  logic [2:0] tag_smo;
-  logic [2:0] tag_top_odd;                  // first word comes from an odd bank
-  logic [1:0] tag_even_bank [3];
-  logic [1:0] tag_odd_bank [3];
+  logic [3:0] tag_cor;
+  logic [3:0] tag_sta;
+  logic [3:0] tag_smo;
+  logic [3:0] tag_top_odd;                  // first word comes from an odd bank
+  logic [1:0] tag_even_bank [4];
+  logic [1:0] tag_odd_bank [4];
 
   assign busy = granted | (|tag_cor) | (|tag_sta) | (|tag_smo) | cor_rvalid | sta_rvalid | smo_rvalid;
 
@@ -291,17 +291,33 @@ module params (
       tag_sta <= '0;
       tag_smo <= '0;
     end else begin
-      tag_cor <= {tag_cor[1:0], cor_req};
-      tag_sta <= {tag_sta[1:0], sta_gnt};
-      tag_smo <= {tag_smo[1:0], smo_gnt & ~smo_we};
+      tag_cor <= {tag_cor[2:0], cor_req};
+      tag_sta <= {tag_sta[2:0], sta_gnt};
+      tag_smo <= {tag_smo[2:0], smo_gnt & ~smo_we};
     end
-    tag_top_odd      <= {tag_top_odd[1:0], row[0]};
+    tag_top_odd      <= {tag_top_odd[2:0], row[0]};
     tag_even_bank[0] <= even_pair[4:3];
-    tag_even_bank[1] <= tag_even_bank[0];
-    tag_even_bank[2] <= tag_even_bank[1];
     tag_odd_bank[0]  <= odd_pair[4:3];
-    tag_odd_bank[1]  <= tag_odd_bank[0];
-    tag_odd_bank[2]  <= tag_odd_bank[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      tag_even_bank[stage] <= tag_even_bank[stage-1];
+      tag_odd_bank[stage]  <= tag_odd_bank[stage-1];
+    end
+  end
+
+  // CHANNEL MULTIPLEXERS
+  // Channel A lies between rows E0 E1 and O0 O1, channel B between rows E2 E3 and O2. Each
+  // channel selects its even and odd word next to the macros and registers it, so that only
+  // four registered words cross the bank array.
+  logic [63:0] channel_a_even;
+  logic [63:0] channel_a_odd;
+  logic [63:0] channel_b_even;
+  logic [63:0] channel_b_odd;
+
+  always_ff @(posedge gated_clock) begin
+    channel_a_even <= tag_even_bank[2][0] ? bank_capture[1] : bank_capture[0];
+    channel_a_odd  <= tag_odd_bank[2][0] ? bank_capture[5] : bank_capture[4];
+    channel_b_even <= tag_even_bank[2][0] ? bank_capture[3] : bank_capture[2];
+    channel_b_odd  <= bank_capture[6];
   end
 
   // OUTPUT MULTIPLEXER
@@ -310,19 +326,8 @@ module params (
   logic [63:0] first_data;                  // row p0, or the single row read
   logic [63:0] second_data;                 // row p0 + 1 of a correction read
 
-  always_comb begin
-    case (tag_even_bank[2])
-      2'd0:    even_capture = bank_capture[0];
-      2'd1:    even_capture = bank_capture[1];
-      2'd2:    even_capture = bank_capture[2];
-      default: even_capture = bank_capture[3];
-    endcase
-    case (tag_odd_bank[2])
-      2'd0:    odd_capture = bank_capture[4];
-      2'd1:    odd_capture = bank_capture[5];
-      default: odd_capture = bank_capture[6];
-    endcase
-  end
+  assign even_capture = tag_even_bank[3][1] ? channel_b_even : channel_a_even;
+  assign odd_capture  = tag_odd_bank[3][1] ? channel_b_odd : channel_a_odd;
 
   // OUTPUT REGISTERS
   always_ff @(posedge gated_clock) begin
@@ -331,12 +336,12 @@ module params (
       sta_rvalid <= 1'b0;
       smo_rvalid <= 1'b0;
     end else begin
-      cor_rvalid <= tag_cor[2];
-      sta_rvalid <= tag_sta[2];
-      smo_rvalid <= tag_smo[2];
+      cor_rvalid <= tag_cor[3];
+      sta_rvalid <= tag_sta[3];
+      smo_rvalid <= tag_smo[3];
     end
-    first_data  <= tag_top_odd[2] ? odd_capture : even_capture;
-    second_data <= tag_top_odd[2] ? even_capture : odd_capture;
+    first_data  <= tag_top_odd[3] ? odd_capture : even_capture;
+    second_data <= tag_top_odd[3] ? even_capture : odd_capture;
   end
 
   assign cor_rdata_top = first_data;

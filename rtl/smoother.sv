@@ -64,7 +64,7 @@ module smoother (
   logic          previous_usable;
   logic          flt_take;
   logic          write_done;
-  logic [1:0]    return_count;
+  logic [2:0]    return_count;
 
   // BLOCK IN WORK
   logic [31:0]        block_word;
@@ -131,7 +131,7 @@ module smoother (
       end
 
       SMOOTH_RETURN: begin
-        if (return_count == 2'd0) begin
+        if (return_count == 3'd0) begin
           state_next = SMOOTH_DIFFERENCE;
         end
       end
@@ -184,12 +184,12 @@ module smoother (
     end
   end
 
-  // Read data is taken exactly four cycles after the grant cycle.
+  // Read data is taken exactly five cycles after the grant cycle.
   always_ff @(posedge gated_clk) begin
     if (state == SMOOTH_READ) begin
-      return_count <= 2'd3;
+      return_count <= 3'd4;
     end else if (state == SMOOTH_RETURN) begin
-      return_count <= return_count - 2'd1;
+      return_count <= return_count - 3'd1;
     end
   end
 
@@ -201,9 +201,9 @@ module smoother (
         else $error("filtered block out of row order");
     end
 
-    if (!reset && state == SMOOTH_RETURN && return_count == 2'd0) begin
+    if (!reset && state == SMOOTH_RETURN && return_count == 3'd0) begin
       assert (smo_rvalid)
-        else $error("parameter read data missing four cycles after the grant");
+        else $error("parameter read data missing five cycles after the grant");
     end
   end
 
@@ -230,7 +230,7 @@ module smoother (
     if (flt_take && !previous_usable) begin
       previous_gain   <= 16'h4000;
       previous_offset <= 15'sd0;
-    end else if (state == SMOOTH_RETURN && return_count == 2'd0) begin
+    end else if (state == SMOOTH_RETURN && return_count == 3'd0) begin
       previous_gain   <= previous_half[15:0];
       previous_offset <= previous_half[30:16];
     end
