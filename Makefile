@@ -128,12 +128,13 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 # It is not yet part of make final: its router stops on the first routing's pin access jogs
 # (DRT-1010, run eco-1).
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
-	$(call write_stamp, cat $(BUILD)/route.inputs flow/eco.tcl)
+	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	rm -f $@
 	test -f $(RESULTS)/5_route_eco_input.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_input.odb
-	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	touch $@
 
 $(BUILD)/final.done: $(BUILD)/route.done

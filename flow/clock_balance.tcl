@@ -210,6 +210,20 @@ proc clock_assign_root_rule {} {
 # The trees of the free-running registers and the balance buffers never stop, so they use small
 # buffers: with the tree builder's buf_16 and buf_4 for balance they took 2.3 of the 3.0 mW that
 # the ungated tree drew at the typical corner (cts-2).
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
+}
+
 proc clock_shrink_free_trees {} {
   set block [ord::get_db_block]
   set small [[ord::get_db] findMaster sg13g2_buf_4]
@@ -241,8 +255,12 @@ proc clock_shrink_free_trees {} {
           }
         }
         if {$leaf} {
-          $inst swapMaster $small
-          incr count
+          # A leaf net over 250 um long keeps its buffer: with sg13g2_buf_4 the 750 um net to the
+          # correction's input registers reached 157 ps of clock slew at typical (run route-4).
+          if {[net_span $output] <= 250.0} {
+            $inst swapMaster $small
+            incr count
+          }
         } else {
           lappend stack $output
         }

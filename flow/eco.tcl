@@ -1,6 +1,6 @@
 # Repair on the routed database with extracted parasitics, as a stage of its own between routing
 # and the final report. It reads 5_route_eco_input.odb, which the Makefile keeps as the router's
-# output, and writes 5_route.odb.
+# output, with the parasitics that flow/extract.tcl wrote from it, and writes 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_eco_input.odb 5_route.sdc
 
@@ -8,9 +8,6 @@ set ::clock_tree_built 1
 source $::env(DEFLICKER_SDC)
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_eco_input.spef
 read_spef $::env(RESULTS_DIR)/5_route_eco_input.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
