@@ -383,7 +383,8 @@ Clocking, scan and clock gating
 
 There is one clock and no crossing. Each unit has one clock gate at its root,
 and the parameter store has one more for each bank channel, open only while
-an access to that bank is in flight. A gate is a ``clock_gate`` wrapper of
+an access to that bank is in flight, and one for the select registers of
+each pin channel, open in the cycle that loads them. A gate is a ``clock_gate`` wrapper of
 ``sg13g2_slgcp_1`` whose test enable is ``scan_en`` and whose enable is the
 unit's activity ORed with the registered reset. No port input reaches a gate
 enable: registers that change on a port transfer (the stream input buffers,

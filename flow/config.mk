@@ -79,10 +79,7 @@ export POST_RESIZE_TCL = flow/connect.tcl
 # tree builder only the distribution and the leaf trees; the post-tree hook balances the heads.
 # The kit's fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE = 8
-# Buffers every 200 um on the distribution: at 400 um, routed nets from the trunk to the unit
-# heads read 0.63 pF against 0.19 pF estimated at placement, and the spread rose from 0.37 to
-# 0.91 ns (run route-4).
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 export DEFLICKER_SDC = constraints/deflicker.sdc

@@ -307,15 +307,38 @@ module params (
   // CHANNEL MULTIPLEXERS
   // Channel A lies between rows E0 E1 and O0 O1, channel B between rows E2 E3 and O2. Each
   // channel selects its even and odd word next to the macros and registers it, so that only
-  // four registered words cross the bank array.
+  // four registered words cross the bank array. Each channel has its own clock gate, so that
+  // its clock tree stays in the channel.
+  logic        selecting;
+  logic        channel_a_clock;
+  logic        channel_b_clock;
   logic [63:0] channel_a_even;
   logic [63:0] channel_a_odd;
   logic [63:0] channel_b_even;
   logic [63:0] channel_b_odd;
 
-  always_ff @(posedge gated_clock) begin
+  assign selecting = tag_cor[2] | tag_sta[2] | tag_smo[2];
+
+  clock_gate u_cg_channel_a (
+    .clk         (clk),
+    .enable      ((selecting & (~tag_even_bank[2][1] | ~tag_odd_bank[2][1])) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (channel_a_clock)
+  );
+
+  clock_gate u_cg_channel_b (
+    .clk         (clk),
+    .enable      ((selecting & (tag_even_bank[2][1] | tag_odd_bank[2][1])) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (channel_b_clock)
+  );
+
+  always_ff @(posedge channel_a_clock) begin
     channel_a_even <= tag_even_bank[2][0] ? bank_capture[1] : bank_capture[0];
     channel_a_odd  <= tag_odd_bank[2][0] ? bank_capture[5] : bank_capture[4];
+  end
+
+  always_ff @(posedge channel_b_clock) begin
     channel_b_even <= tag_even_bank[2][0] ? bank_capture[3] : bank_capture[2];
     channel_b_odd  <= bank_capture[6];
   end
