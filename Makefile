@@ -156,9 +156,13 @@ four-state:
 # CLOCK REPORT
 
 # Insertion delay and skew over all sinks, SRAM clock pins included, at each corner.
-clock-report: $(BUILD)/cts.done
-	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/4_cts.odb CORNER=slow openroad -exit -no_init scripts/clock_report.tcl
-	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/4_cts.odb CORNER=fast openroad -exit -no_init scripts/clock_report.tcl
+# Without ODB it reads the tree step's database with placement estimates.
+.PHONY: clock-report
+clock-report: $(if $(ODB),,$(BUILD)/cts.done)
+	for corner in slow typ fast; do \
+	  ODB=$(or $(ODB),$(RESULTS)/4_cts.odb) $(if $(SPEF),SPEF=$(SPEF)) CORNER=$$corner \
+	    openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
+	done
 
 # DESIGN REPORT
 
@@ -177,3 +181,30 @@ IDLE_POWER_SPEF ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef
 .PHONY: idle-power
 idle-power:
 	python3 scripts/idle_power.py --odb $(IDLE_POWER_ODB) --spef $(IDLE_POWER_SPEF)
+
+# HAND-OFF VIEWS
+
+VIEWS := $(BUILD)/views
+
+.PHONY: views
+views: $(BUILD)/final.done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	for corner in slow typ fast; do \
+	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner OUT=$(VIEWS) \
+	    openroad -exit -no_init scripts/write_views.tcl || exit 1; \
+	done
+
+# SIGN-OFF
+
+# Every stage from a clean checkout, the sign-off command and the project's own checks.
+.PHONY: signoff
+signoff: views
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) scan-shift four-state
+	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) design-report
+	$(MAKE) idle-power

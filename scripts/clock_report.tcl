@@ -1,4 +1,4 @@
-# Usage: openroad -exit -no_init scripts/clock_report.tcl with ODB and CORNER (slow or fast) set,
+# Usage: openroad -exit -no_init scripts/clock_report.tcl with ODB and CORNER (slow, typ or fast) set,
 # and SPEF for extracted parasitics (else placement estimates). Exits 1 over the limits.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -6,8 +6,8 @@ set corner $::env(CORNER)
 set max_insertion 3.0
 set max_skew 0.6
 
-set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty $platform/lib/$cell_lib.lib
 foreach size {64x64 256x32 512x64} {
   read_liberty $sram/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib
