@@ -208,3 +208,12 @@ signoff: views
 	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) design-report
 	$(MAKE) idle-power
+
+# PIN COMPARISON
+
+# Revision 2 keeps the west, south and east pins' shapes and the north pins' order and x positions.
+.PHONY: pin-compare
+pin-compare: REFERENCE ?= build/deflicker/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
+pin-compare: REVISED ?= build/deflicker_r2/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
+pin-compare:
+	REFERENCE=$(REFERENCE) REVISED=$(REVISED) openroad -exit -no_init scripts/pin_compare.tcl
