@@ -6,7 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 DESIGN := deflicker
 BUILD ?= build/$(DESIGN)
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+CONFIG ?= flow/config.mk
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
         WORK_HOME=$(BUILD) THREADS=$(THREADS)
 SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
 SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
@@ -22,8 +24,10 @@ place: $(BUILD)/place.done
 
 # INPUT HASHES
 
-# Lines of the config's DESIGN section and of the named section.
-config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# DESIGN" || $$0 == "\# $(1)") } keep' flow/config.mk
+# Lines of the config's DESIGN section and of the named section. A revision's configuration comes
+# ahead of the shared one it includes.
+CONFIG_FILES := $(filter-out flow/config.mk,$(CONFIG)) flow/config.mk
+config_section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# DESIGN" || $$0 == "\# $(1)") } keep' $(CONFIG_FILES)
 
 # Rewrite the stamp only when the hash differs, so that its date moves only with its content.
 define write_stamp
@@ -58,10 +62,18 @@ $(BUILD)/synth.done: $(BUILD)/synth.inputs
 
 # SCAN
 
+# Revision 2 starts from revision 1's scan-inserted netlist, which stays frozen.
+ifeq ($(FROZEN_NETLIST),)
 $(BUILD)/scan.done: $(BUILD)/scan.inputs
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=synth RUN_SCRIPT=flow/scan.tcl RUN_LOG_NAME_STEM=1_3_scan run
 	touch $@
+else
+$(BUILD)/scan.done: $(FROZEN_NETLIST)
+	mkdir -p $(BUILD)
+	cp $(FROZEN_NETLIST) $(SCAN_NETLIST)
+	touch $@
+endif
 
 # FLOORPLAN
 
@@ -203,7 +215,7 @@ views: $(BUILD)/final.done
 # Every stage from a clean checkout, the sign-off command and the project's own checks.
 .PHONY: signoff
 signoff: views
-	signoff run signoff/$(DESIGN).toml
+	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) scan-shift four-state
 	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) design-report
@@ -217,3 +229,16 @@ pin-compare: REFERENCE ?= build/deflicker/results/ihp-sg13g2/$(DESIGN)/base/6_fi
 pin-compare: REVISED ?= build/deflicker_r2/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
 pin-compare:
 	REFERENCE=$(REFERENCE) REVISED=$(REVISED) openroad -exit -no_init scripts/pin_compare.tcl
+
+# REVISION 2
+
+.PHONY: revision2 revision2-signoff
+R2 := BUILD=build/$(DESIGN)_r2 CONFIG=flow/config_r2.mk FROZEN_NETLIST=$(SCAN_NETLIST) \
+      SIGNOFF_CONFIG=signoff/$(DESIGN)_r2.toml
+
+revision2: $(BUILD)/scan.done
+	$(MAKE) $(R2) final
+
+revision2-signoff: revision2
+	$(MAKE) $(R2) signoff
+	$(MAKE) pin-compare
