@@ -171,10 +171,12 @@ four-state:
 # Without ODB it reads the tree step's database with placement estimates.
 .PHONY: clock-report
 clock-report: $(if $(ODB),,$(BUILD)/cts.done)
+	status=0; \
 	for corner in slow typ fast; do \
 	  ODB=$(or $(ODB),$(RESULTS)/4_cts.odb) $(if $(SPEF),SPEF=$(SPEF)) CORNER=$$corner \
-	    openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
-	done
+	    openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # DESIGN REPORT
 
