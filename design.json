@@ -52,7 +52,7 @@
       "+test=darkframe",
       "+test=packets +seed=4 +cfg_gap=20 +rsp_stall=50",
       "+test=framing",
-      "+test=reset"
+      "+test=reset +case=alphaswap"
     ]
   },
   "spec": "doc/specification.rst",

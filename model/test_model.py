@@ -12,7 +12,7 @@ import deflicker_model as dm  # noqa: E402
 REPOSITORY = Path(__file__).resolve().parents[1]
 CASES = REPOSITORY / "tests" / "cases"
 CASE_NAMES = ["workload", "basic", "grain", "scenecut", "heights", "sizechange", "relock",
-              "darkframe", "packets", "framing"]
+              "darkframe", "packets", "framing", "alphaswap"]
 
 
 def record(**changes):

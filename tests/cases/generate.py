@@ -705,6 +705,48 @@ def case_framing(model=None):
     return case
 
 
+def case_alphaswap(model=None):
+    case = Case("alphaswap", model)
+    rng = random.Random(1011)
+    width, height = 64, 128
+    scene = Scene(rng, 100, 880)
+    alphas = [64, 128, 32, 256]
+    flickers = [(1.0, 0.0), (1.05, 3.0), (0.93, -4.0), (1.03, 2.0)]
+    # START_MARGIN of two frames holds correction frame 0 back until the analysis stream waits
+    # for it. Field 2 row 3 then stalls in the smoother until correction frame 0 ends, while
+    # frame 3 rows 0 and 1 reach the filter, so the filter offers the first block of field 3
+    # during the smoothing of the last block of field 2.
+    margin = 16384
+    frames = []
+    for number, ((gain, offset), alpha) in enumerate(zip(flickers, alphas)):
+        reference = scene.render(width, height, rng, drift=0.3 * number)
+        current = flicker(reference, gain, offset, rng)
+        if number == 0:
+            config = setup(width, height, alpha=alpha, start_margin=margin)
+        else:
+            config = [(dm.ADDRESS_ALPHA, [alpha])]
+        frames.append(Frame(reference, current, chroma(width, height, number), config=config))
+    case.play(frames, rng)
+
+    model = case.model
+    frame = model.frames[2]
+    row, column = frame.geometry.rows - 1, frame.geometry.columns - 1
+    result = frame.filtered[row][column]
+    word = model.fields[2].words[row][column]
+    other = dm.smooth(frame.previous[row][column], result, alphas[3])
+    assert result.updated and other != word
+    gain, gain_other = word & 0xFFFF, other & 0xFFFF
+    case.summary = ("ALPHA changes with every frame (64, 128, 32, 256) on frames of 64 x 128, and "
+                    f"START_MARGIN is {margin:,} cycles, so that the analysis stream runs three frames "
+                    "ahead of the correction stream.")
+    case.notes.append(
+        "The last block of field 2 waits in the smoother for the end of correction frame 0 while "
+        "the first filtered block of field 3 is already offered. It must be smoothed with frame 2's "
+        f"ALPHA of {alphas[2]} to gain {gain / 16384:.4f}, where frame 3's ALPHA of {alphas[3]} "
+        f"would give {gain_other / 16384:.4f}.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "basic": case_basic,
@@ -716,6 +758,7 @@ CASES = {
     "darkframe": case_darkframe,
     "packets": case_packets,
     "framing": case_framing,
+    "alphaswap": case_alphaswap,
 }
 
 
