@@ -20,9 +20,10 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The clock tree is left as routed. repair_clock_nets put sg13g2_buf_1 cells on the trunk's leaf
+# nets and broke the balance (run eco-2).
 remove_fillers
 global_route -start_incremental
-repair_clock_nets -max_wire_length 300
 repair_design
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -60,8 +61,11 @@ puts "ECO: [array size touched] nets to route again"
 global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr rounds
 }
 check_antennas
 
