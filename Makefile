@@ -137,8 +137,6 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	touch $@
 
 # The repair on the routed database reads the router's output and writes 5_route.odb again.
-# It is not yet part of make final: its router stops on the first routing's pin access jogs
-# (DRT-1010, run eco-1).
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
 	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl)
 
@@ -149,7 +147,7 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	touch $@
 
-$(BUILD)/final.done: $(BUILD)/route.done
+$(BUILD)/final.done: $(BUILD)/eco.done
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=base do-final do-gds
 	touch $@
