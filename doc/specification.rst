@@ -430,10 +430,13 @@ macro area                                1.302 mm2
 Floorplan
 ---------
 
-The core is 2886.24 x 1443.96 um. It was fixed from the cell area after the
-clock tree (761,000 um2, with 2% for repair at routing) and the SRAMs'
-1,302,162 um2, so that cells and macros fill 50% of it. The floorplan
-follows the data flow from west to east.
+The core is 2916.48 x 1459.08 um. It was fixed at RTL freeze from the
+standard-cell area of the first routed layout of the frozen RTL (run route-5,
+800,922 um2 after the repair on the routed database), with 1% for later
+repair, and the SRAMs' 1,302,162 um2,
+so that cells and macros fill 49.5% of it. route-5 itself was laid out on
+the earlier outline of 2886.24 x 1443.96 um, where it filled 50.46%. The
+floorplan follows the data flow from west to east.
 
 - West: the statistics front end beside the ``ana_`` pins, S0 to S3 as two
   pairs facing shared pin channels, and below them the ring SRAM with the
@@ -452,6 +455,21 @@ follows the data flow from west to east.
 No west or east pin lies in the top 8% of the height, because the second
 revision gives the top 5% to the neighbouring block and keeps those pins'
 coordinates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3ebae91. The scan-inserted netlist synthesised
+from it is the netlist that the second revision keeps. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, and
+its commit names that reason.
+
+The last changes before the freeze came from the routed layouts. The
+parameter store's read multiplexer failed setup by 2.8 ns across the bank
+array (route-4), so each pin channel now selects and registers its words
+on a clock gate of its own, and the store's read latency is 5 cycles. The
+status counters are separate registers, because sign-off's RTL comparison
+could not pair the counter array with the synthesised netlist.
 
 Units
 -----

@@ -54,10 +54,10 @@ endif
 export FLOORPLAN_UTILIZATION ?= 50
 export FLOORPLAN_ASPECT_RATIO ?= 2
 export FLOORPLAN_CELL_GROWTH ?= 1.25
-# Outline fixed at RTL freeze: 761,000 um2 of cells after the tree (cts-2) with 2% for the routing
-# stage's repair, and 1,302,162 um2 of SRAMs, over 50%.
-export FLOORPLAN_CORE_WIDTH ?= 2886.24
-export FLOORPLAN_CORE_HEIGHT ?= 1443.96
+# Outline fixed at RTL freeze: 800,922 um2 of cells in the routed design (route-5) with 1% for
+# later repair, and 1,302,162 um2 of SRAMs, over 49.5%.
+export FLOORPLAN_CORE_WIDTH ?= 2916.48
+export FLOORPLAN_CORE_HEIGHT ?= 1459.08
 export FLOORPLAN_NORTH_CUT ?= 0
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 

@@ -30,7 +30,22 @@ repair_timing -hold -hold_margin 0.03 -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Only new and resized cells are legalised. Unlocked, the legaliser moved other cells by up to
+# 231 um (run eco-2).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 # Nets of new, resized or moved cells lose their wires, so that the router connects them anew.
@@ -55,6 +70,15 @@ foreach name [array names touched] {
     odb::dbWire_destroy $wire
   }
 }
+
+# The trunk's nets with the wide rule are routed again too. Read back with their wires, they came
+# out of the router shorter and open at the driver (run route-5).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    set touched([$net getName]) $net
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts "ECO: [array size touched] nets to route again"
 
 # ROUTING
@@ -68,6 +92,9 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 check_antennas
+if {![design_is_routed]} {
+  utl::error FLW 830 "nets left unrouted after the repair"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
