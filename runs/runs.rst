@@ -6,9 +6,11 @@ table. Slack is at the slow corner (1.08 V, 125 C) with placement parasitics
 and ideal clocks, in the flow's own SDC (``scan_en`` free) unless the record
 says otherwise. Hold is not repaired before the clock tree, so its figures
 at placement are shown only to track them. cts-1's figures are from before
-the post-tree repair, cts-2's and cts-3's from after it. route-2's slack is
-sign-off's (extracted parasitics, 5% derate); its DRC count is the
-router's, since sign-off's DRC had not finished.
+the post-tree repair, cts-2's to cts-4's from after it. The slack of
+route-2, route-4 and route-5 is sign-off's (extracted parasitics, 5%
+derate), that of eco-2 and eco-3 the flow's final report; their DRC count
+is the router's, since sign-off's DRC had not finished on any of them.
+cts-4 is recorded with route-5.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -26,6 +28,11 @@ route-2    final       -4.221    -66.35    -0.025    0         0      773,194   
 route-3    det. route  -0.054    -0.1      +0.032    0         0      n/a            d194843
 eco-1      ECO         -0.48     n/a       +0.032    n/a       n/a    n/a            d846f2f
 cts-3      clock tree  +0.002    0.00      +0.031    n/a       n/a    n/a            d846f2f
+route-4    final       -2.815    -54.98    -0.089    0         0      774,841        d846f2f
+eco-2      ECO         -3.04     -283.24   -3.12     n/a       0      n/a            d846f2f
+eco-3      ECO         -0.79     -5.04     +0.01     n/a       0      n/a            75bbc67
+cts-4      clock tree  +0.002    n/a       n/a       n/a       n/a    n/a            3ebae91
+route-5    final       -1.063    -9.44     -0.017    0         0      800,922        4afd62e
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
