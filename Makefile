@@ -136,15 +136,20 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_input.odb
 	touch $@
 
-# The repair on the routed database reads the router's output and writes 5_route.odb again.
+# The repair on the routed database reads the router's output and writes 5_route.odb again, in
+# two rounds: the second sees the first one's new nets as routed and extracted.
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
 	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	rm -f $@
 	test -f $(RESULTS)/5_route_eco_input.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_input.odb
-	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	$(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	ECO_INPUT=5_route_eco_input $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	ECO_INPUT=5_route_eco_input ECO_OUTPUT=5_route_eco_round1 \
+	  $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	ECO_INPUT=5_route_eco_round1 $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract run
+	ECO_INPUT=5_route_eco_round1 ECO_OUTPUT=5_route \
+	  $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco run
 	touch $@
 
 $(BUILD)/final.done: $(BUILD)/eco.done

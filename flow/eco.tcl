@@ -1,14 +1,24 @@
-# Repair on the routed database with extracted parasitics, as a stage of its own between routing
-# and the final report. It reads 5_route_eco_input.odb, which the Makefile keeps as the router's
-# output, with the parasitics that flow/extract.tcl wrote from it, and writes 5_route.odb.
+# One round of repair on the routed database with extracted parasitics, as a stage of its own
+# between routing and the final report. It reads ECO_INPUT (a database stem in the results folder,
+# 5_route_eco_input by default, which the Makefile keeps as the router's output), with the
+# parasitics that flow/extract.tcl wrote from it, and writes ECO_OUTPUT (5_route by default).
+set stem [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route_eco_input"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_route"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_eco_input.odb 5_route.sdc
-
-set ::clock_tree_built 1
-source $::env(DEFLICKER_SDC)
+load_design $stem.odb 5_route.sdc
 
 # PARASITICS
-read_spef $::env(RESULTS_DIR)/5_route_eco_input.spef
+# Each corner reads the extraction with its own capacitance margin (flow/extract.tcl).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+}
+
+# CONSTRAINTS
+# Read after the parasitics, so that the port budgets count from the mean arrival on them. Read
+# before them (route-5), the budgets' reference register came 0.06 ns after the mean at the fast
+# corner, and this session passed a hold miss at scan_in[1] that sign-off read.
+set ::clock_tree_built 1
+source $::env(DEFLICKER_SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -24,7 +34,66 @@ foreach inst [$block getInsts] {
 # nets and broke the balance (run eco-2).
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# A register that the tree builder hung on a long net of the tree's middle level had 213 ps of
+# slew at its clock pin at typical (route-5), where sign-off allows 150. Each register or gate
+# whose clock pin is over 0.17 ns at slow (about 137 ps at typical) gets a buffer beside it.
+set dbu [$block getDbUnitsPerMicron]
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > 0.17} {
+    lappend clock_pins $pin
+  }
+}
+foreach pin $clock_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [$inst getLocation] x y
+  puts [format "ECO: clock pin %s, slew %.3f ns, buffered" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_pin_buffer -net_name clk_pin_net
+}
+
+# Weak drivers on long routed nets had slews of 2 to 3.4 ns at slow (route-5): a nand3_1 took
+# 1.6 ns into 145 fF on the SRAM read path, and buf_1 cells drove 300 fF on the reset's path to
+# the clock gates. The repair holds slews to 1.5 ns, tighter than the library's 2.5 ns. Nets of
+# new buffers have no parasitics until they are routed, so the repair sees them light: a margin
+# of a fifth on capacitance, and a second round after routing, make up for that.
+set_max_transition 1.5 [current_design]
+repair_design -cap_margin 20
+
+# Where a net runs round a macro, repair_design may find no place for a buffer on its straight
+# path: o21ai_1 cells, the kit's only size, kept 3.4 ns of slew into 220 fF (route-5). Such a
+# driver gets a buffer beside it that takes over all its loads. A net that repair_design has
+# buffered keeps its extracted load until it is routed again, so one that drives a new cell is
+# left alone.
+set weak {}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {[get_property $pin slew_max] > 1.5 && [llength [get_property $pin clocks]] == 0} {
+    lappend weak $pin
+  }
+}
+foreach pin $weak {
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength [get_ports -quiet -of_objects $net]] > 0 || [llength $loads] == 0} {
+    continue
+  }
+  set buffered 0
+  foreach load $loads {
+    if {![info exists before([[sta::sta_to_db_inst [$load instance]] getName])]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  puts [format "ECO: driver %s, slew %.3f ns, buffered" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slew_buffer -net_name slew_net
+}
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 set_placement_padding -global \
@@ -83,7 +152,7 @@ puts "ECO: [array size touched] nets to route again"
 
 # ROUTING
 global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -100,5 +169,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The router's 5_route.sdc stays: this session's constraints hold the tighter slew limit.
+orfs_write_db $::env(RESULTS_DIR)/$output.odb

@@ -43,26 +43,58 @@ S0 read data to ``u_stats.entry_r``), -2.02 ns TNS, hold +0.02 ns.
 Sign-off
 --------
 
-``signoff run signoff/deflicker.toml --record``, from the head of the
-history, on the second repair's database::
+Three runs of ``signoff run signoff/deflicker.toml --record`` were made on
+route-5's final database and GDS, on copies of them in a checkout of the
+history's head:
 
-    PASS  lock, design, size, bench, coverage, structure, crossings, equiv, antenna,
-          parasitics, placement, corners, grid, gatesim, exceptions, constrained, sdc,
-          macros, power, routing
+- The first, with the kit's extra DRC rules, had not finished its DRC after
+  more than three hours: the extra rules' latch-up group and main group ran
+  on. On route-4 the main extra group finished clean after 4.2 hours and the
+  latch-up group had not finished after more than 5 hours.
+- The second ran with ``extra_rules = false`` in the configuration's
+  ``[decks]`` table. The sign-off command leaves the extra rules out of a
+  release run of a design of over 10,000 cells and prints that they were not
+  run. Every check ran. Its verdict was FAIL only because the pending rows
+  for DRC and for the record no longer failed.
+- The third, with those two rows removed, is the complete run of record
+  (runs/signoff.csv; the commit that brings this record in). Its verdict::
+
+    SIGNOFF OPEN deflicker (not signed off): 26 passed; open: slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  lock, design, size, bench, coverage, structure, crossings, equiv, rtl,
+          lvs, drc, antenna, parasitics, placement, corners, grid, gatesim,
+          exceptions, constrained, sdc, macros, power, ir, routing, mutants, goals
     OPEN  electrical   slow: 117 slew pins (worst _40925_/A2 3.35 ns), 119 capacitance
-                       pins (worst u_smoother.smo_wdata[29] 451.4 fF)
+                       pins (worst u_smoother.smo_wdata[29] 451.4 fF); typical: 5
+                       slew pins at SRAM A_DIN (0.519 ns, at most 0.476)
     OPEN  slack        setup func slow -1.063 ns, 74 of 12,280 endpoints
                        (reset register to the bank channels' clock gate enables);
                        hold fast -0.017 ns, 4 endpoints (scan_in[1] to u_stats SCD)
     OPEN  clocks       slew at typical 213 ps at 2 of 5,491 pins (u_stats registers)
+    drc   note: the kit's extra rules were not run; density was not checked
+
+DRC ran the kit's main rules (front end, back end, wells) in 28 minutes
+with no marker. Figures recorded: setup -1.0634 ns, hold -0.0166 ns, power
+24.18 mW, 802,609 um2 of cells, 2.98 m of wire.
 
 The setup failure is the reset: the registered reset reaches the bank
 channel gates' enables through 7 ns of buffering across the die, and a gate
 enable is captured at the gate's own early clock. The read multiplexer,
 route-4's failure, now misses by 0.60 ns (``tag_odd_bank[3]`` to
 ``cor_rdata_bot``), the four registered channel words crossing the array.
-The remaining slack, electrical, clocks, rtl, LVS and DRC lines are in
-signoff/pending as they stood when this record was written.
+
+Why the routed-database repair missed these: it read the flow's own
+extraction, which gives each via a tenth of the resistance in the kit's
+technology LEF and has no corner margin on capacitance; sign-off reads
+1.12 times the nominal capacitance at slow. Run again with the LEF's via
+resistances and the margin, the same extraction gives a SPEF identical to
+sign-off's slow one, and the repair's own figure for the reset path moves
+from -0.42 to -1.06 ns, sign-off's. The repair also read the constraints
+before the parasitics, so the port budgets' reference register was chosen on
+wire-load timing and came 0.06 ns after the mean at fast, which hid the
+scan_in[1] hold miss. flow/extract.tcl and flow/eco.tcl were changed for
+route-6 (see its record).
 
 The project's own checks
 ------------------------
@@ -95,6 +127,5 @@ detailed routing, minutes      98          50
 standard-cell area, um2        774,841     800,922
 =============================  ==========  ==========
 
-Not run on this database when this record was written: DRC (the deck had
-not finished on route-4 after more than three hours) and the idle-power
-script.
+Not run on this database when this record was written: the kit's extra DRC
+rules (see above) and the idle-power script.

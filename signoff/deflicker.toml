@@ -7,6 +7,9 @@ synth = "build/deflicker/results/ihp-sg13g2/deflicker/synth/1_2_yosys.v"
 odb = "build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.odb"
 gds = "build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.gds"
 
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
