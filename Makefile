@@ -139,7 +139,7 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 # The repair on the routed database reads the router's output and writes 5_route.odb again, in
 # two rounds: the second sees the first one's new nets as routed and extracted.
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
-	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl)
+	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	rm -f $@

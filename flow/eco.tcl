@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK HEADS
+source [file join [file dirname [info script]] eco_clock.tcl]
+
+
 # A register that the tree builder hung on a long net of the tree's middle level had 213 ps of
 # slew at its clock pin at typical (route-5), where sign-off allows 150. Each register or gate
 # whose clock pin is over 0.17 ns at slow (about 137 ps at typical) gets a buffer beside it.
@@ -137,6 +141,15 @@ foreach name [array names touched] {
   set wire [$touched($name) getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+
+# So are the nets to which the clock re-balance moved a head.
+foreach name $::eco_clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set touched($name) $net
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
