@@ -8,9 +8,10 @@ says otherwise. Hold is not repaired before the clock tree, so its figures
 at placement are shown only to track them. cts-1's figures are from before
 the post-tree repair, cts-2's to cts-4's from after it. The slack of
 route-2, route-4 and route-5 is sign-off's (extracted parasitics, 5%
-derate), that of eco-2 and eco-3 the flow's final report; their DRC count
-is the router's, since sign-off's DRC had not finished on any of them.
-cts-4 is recorded with route-5.
+derate), that of eco-2 and eco-3 the flow's final report, and that of eco-4
+and route-6 OpenSTA's on flow/extract.tcl's slow and fast SPEFs, which equal
+sign-off's. The DRC count is the router's except for route-5, whose sign-off
+run checked the kit's main DRC rules clean. cts-4 is recorded with route-5.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -33,6 +34,8 @@ eco-2      ECO         -3.04     -283.24   -3.12     n/a       0      n/a       
 eco-3      ECO         -0.79     -5.04     +0.01     n/a       0      n/a            75bbc67
 cts-4      clock tree  +0.002    n/a       n/a       n/a       n/a    n/a            3ebae91
 route-5    final       -1.063    -9.44     -0.017    0         0      800,922        4afd62e
+eco-4      ECO         -0.200    -1.04     +0.175    n/a       n/a    n/a            49d76a5
+route-6    final       -0.250    -1.44     +0.021    0         0      808,012        0189177
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
