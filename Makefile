@@ -137,9 +137,11 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	touch $@
 
 # The repair on the routed database reads the router's output and writes 5_route.odb again, in
-# two rounds: the second sees the first one's new nets as routed and extracted.
+# three rounds: each sees the last one's new nets as routed and extracted. The last round, the one
+# that writes 5_route, only resizes cells and adds useful skew.
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
-	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl)
+	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl \
+	  flow/eco_skew.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	rm -f $@
@@ -148,8 +150,11 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	ECO_INPUT=5_route_eco_input ECO_OUTPUT=5_route_eco_round1 \
 	  $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	ECO_INPUT=5_route_eco_round1 $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract run
-	ECO_INPUT=5_route_eco_round1 ECO_OUTPUT=5_route \
+	ECO_INPUT=5_route_eco_round1 ECO_OUTPUT=5_route_eco_round2 \
 	  $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco run
+	ECO_INPUT=5_route_eco_round2 $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_8_extract run
+	ECO_INPUT=5_route_eco_round2 ECO_OUTPUT=5_route \
+	  $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco run
 	touch $@
 
 $(BUILD)/final.done: $(BUILD)/eco.done

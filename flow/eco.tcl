@@ -4,6 +4,7 @@
 # parasitics that flow/extract.tcl wrote from it, and writes ECO_OUTPUT (5_route by default).
 set stem [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route_eco_input"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_route"}]
+set last_round [expr {$output eq "5_route"}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stem.odb 5_route.sdc
 
@@ -36,7 +37,14 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK HEADS
-source [file join [file dirname [info script]] eco_clock.tcl]
+# The last round leaves the heads as they are, since nothing measures its clock edits before
+# sign-off.
+if {$last_round} {
+  set ::eco_clock_nets {}
+  puts "ECO clock: heads left as routed"
+} else {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+}
 
 
 # A register that the tree builder hung on a long net of the tree's middle level had 213 ps of
@@ -58,12 +66,76 @@ foreach pin $clock_pins {
     -buffer_name clk_pin_buffer -net_name clk_pin_net
 }
 
+# MEASURED DRIVERS
+# repair_design keeps slow edges at SRAM pins on the extracted load: an sg13g2_buf_1 drove 127 fF
+# into u_stats.u_mem_s1 A_DIN[15] at 1.23 ns, where the SRAM allows 0.595, and SRAM outputs drove
+# up to 104 fF against their 64 (route-7). So before it runs, each net with a pin over its slew or
+# capacitance limit gets a stronger driver. A buffer is resized to sg13g2_buf_8, or to buf_16 if it
+# is one already. Any other driver, an SRAM output too, gets an sg13g2_buf_8 beside its pin that
+# takes all its loads.
+set_max_transition 1.5 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -digits 3
+set violations [sta::redirect_string_end]
+set drivers {}
+foreach line [split $violations "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "ECO: pin $name not found"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1 && [llength [get_property $driver clocks]] == 0 &&
+      [lsearch -exact $drivers [get_full_name $driver]] < 0} {
+    lappend drivers [get_full_name $driver]
+  }
+}
+
+# A net that has lost its loads to a new buffer keeps its extracted load until it is routed
+# again, so the repairs below leave it alone.
+set held_nets {}
+foreach name $drivers {
+  set driver [get_pins $name]
+  set net [get_nets -of_objects $driver]
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+    set target [expr {$size == 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    puts "ECO: driver $name resized from $master to $target"
+    replace_cell [$driver instance] $target
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  puts "ECO: driver $name ($master) buffered"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name strong_buffer -net_name strong_net
+  set_dont_touch $net
+  lappend held_nets $net
+}
+
+# New buffers are sized on nets that have no parasitics until they are routed (EST-0027: wire
+# load models), so repair_design takes none below sg13g2_buf_4. An sg13g2_buf_1 that it added
+# drove 332 fF once routed and cost 1.7 ns on the statistics unit's partial sums (route-7).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
 # Weak drivers on long routed nets had slews of 2 to 3.4 ns at slow (route-5): a nand3_1 took
 # 1.6 ns into 145 fF on the SRAM read path, and buf_1 cells drove 300 fF on the reset's path to
 # the clock gates. The repair holds slews to 1.5 ns, tighter than the library's 2.5 ns. Nets of
 # new buffers have no parasitics until they are routed, so the repair sees them light: a margin
-# of a fifth on capacitance, and a second round after routing, make up for that.
-set_max_transition 1.5 [current_design]
+# of a fifth on capacitance, and further rounds after routing, make up for that.
 repair_design -cap_margin 20
 
 # Where a net runs round a macro, repair_design may find no place for a buffer on its straight
@@ -98,8 +170,43 @@ foreach pin $weak {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name slew_buffer -net_name slew_net
 }
-repair_timing -setup -setup_margin 0.05 -verbose
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+# Pin swaps and new buffers change routed nets, which this session then times on part of their
+# extracted wire. On route-7's database a third round read +0.012 ns at u_solver.product[38]
+# after 59 pin swaps and 8 resizes, and -0.19 ns once routed and extracted again. So the last
+# round only resizes, and every net keeps its extracted wire. The earlier rounds buffer and swap
+# as well, and the round after each measures the result.
+if {$last_round} {
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -verbose
+} else {
+  repair_timing -setup -setup_margin 0.05 -verbose
+}
+
+# Buffers that repair_timing adds are resized to sg13g2_buf_4 afterwards, for the same reason as
+# above. The balance buffers that the clock re-balance added in this round are resized with them,
+# and the next round measures the heads as they then are.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![info exists before([$inst getName])] &&
+      ($master eq "sg13g2_buf_1" || $master eq "sg13g2_buf_2")} {
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] == 1} {
+      replace_cell $cell sg13g2_buf_4
+    }
+  }
+}
+
+# USEFUL SKEW
+if {$last_round} {
+  source [file join [file dirname [info script]] eco_skew.tcl]
+}
+
 repair_timing -hold -hold_margin 0.03 -verbose
+foreach net $held_nets {
+  unset_dont_touch $net
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
