@@ -12,45 +12,46 @@ set skew_step 0.1
 set skew_margin 0.05
 set skew_limit 4
 
-set registers {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 \
+set skew_registers {}
+foreach skew_path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 \
                     -endpoint_path_count 1] {
-  set endpoint [get_property $path_end endpoint]
-  set inst [get_cells -quiet -of_objects $endpoint]
-  if {[llength $inst] != 1 || [llength [get_pins -quiet -of_objects $inst -filter "name == CLK"]] != 1 ||
-      [llength [get_pins -quiet -of_objects $inst -filter "name == Q"]] != 1} {
+  set skew_endpoint [get_property $skew_path endpoint]
+  set skew_inst [get_cells -quiet -of_objects $skew_endpoint]
+  if {[llength $skew_inst] != 1 || [llength [get_pins -quiet -of_objects $skew_inst -filter "name == CLK"]] != 1 ||
+      [llength [get_pins -quiet -of_objects $skew_inst -filter "name == Q"]] != 1} {
     continue
   }
-  if {[lsearch -exact $registers [get_full_name $inst]] < 0} {
-    lappend registers [get_full_name $inst]
+  if {[lsearch -exact $skew_registers [get_full_name $skew_inst]] < 0} {
+    lappend skew_registers [get_full_name $skew_inst]
   }
 }
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set skew_buffers 0
-foreach name $registers {
-  set inst [get_cells $name]
-  set clock_pin [get_pins -of_objects $inst -filter "name == CLK"]
-  set output [get_pins -of_objects $inst -filter "name == Q"]
-  set inputs [get_pins -of_objects $inst -filter "direction == input && name != CLK"]
-  lassign [[sta::sta_to_db_inst $inst] getLocation] x y
-  for {set count 0} {$count < $skew_limit} {incr count} {
-    set setup 1e9
-    set hold 1e9
-    foreach pin $inputs {
-      set setup [expr {min($setup, [get_property $pin slack_max])}]
-      set hold [expr {min($hold, [get_property $pin slack_min])}]
+foreach skew_name $skew_registers {
+  set skew_inst [get_cells $skew_name]
+  set skew_clock [get_pins -of_objects $skew_inst -filter "name == CLK"]
+  set skew_output [get_pins -of_objects $skew_inst -filter "name == Q"]
+  set skew_inputs [get_pins -of_objects $skew_inst -filter "direction == input && name != CLK"]
+  lassign [[sta::sta_to_db_inst $skew_inst] getLocation] skew_x skew_y
+  for {set skew_count 0} {$skew_count < $skew_limit} {incr skew_count} {
+    set skew_setup 1e9
+    set skew_hold 1e9
+    foreach skew_pin $skew_inputs {
+      set skew_setup [expr {min($skew_setup, [get_property $skew_pin slack_max])}]
+      set skew_hold [expr {min($skew_hold, [get_property $skew_pin slack_min])}]
     }
-    set launch [get_property $output slack_max]
-    if {$setup >= $skew_margin || $hold < $skew_step + $skew_margin || $launch < $skew_step + $skew_margin} {
+    set skew_launch [get_property $skew_output slack_max]
+    if {$skew_setup >= $skew_margin || $skew_hold < $skew_step + $skew_margin ||
+        $skew_launch < $skew_step + $skew_margin} {
       break
     }
-    insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    insert_buffer -buffer_cell $skew_cell -load_pins $skew_clock \
+      -location [list [expr {$skew_x / double($dbu)}] [expr {$skew_y / double($dbu)}]] \
       -buffer_name clk_skew_buffer -net_name clk_skew_net
     incr skew_buffers
   }
   puts [format "ECO skew: %s, %d buffers, setup %.3f ns, hold %.3f ns, launch %.3f ns" \
-    $name $count $setup $hold $launch]
+    $skew_name $skew_count $skew_setup $skew_hold $skew_launch]
 }
 puts "ECO skew: $skew_buffers clock buffers"
