@@ -10,9 +10,11 @@ the post-tree repair, cts-2's to cts-4's from after it. The slack of
 route-2, route-4 and route-5 is sign-off's (extracted parasitics, 5%
 derate), that of eco-2 and eco-3 the flow's final report, and that of eco-4
 and route-6 OpenSTA's on flow/extract.tcl's slow and fast SPEFs, which equal
-sign-off's; route-7's is sign-off's. The DRC count is the router's except
-for route-5 and route-7, whose sign-off runs checked the kit's main DRC rules
-clean. cts-4 is recorded with route-5.
+sign-off's; route-7's and route-9's are sign-off's, that of eco-5 and route-8
+OpenSTA's on the same SPEFs. The DRC count is the router's except for
+route-5, route-7 and route-9, whose sign-off runs checked the kit's main DRC
+rules clean. eco-5 ran on the working copy of the repair scripts that
+commit 2d1a0aa then took in. cts-4 is recorded with route-5.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -38,6 +40,10 @@ route-5    final       -1.063    -9.44     -0.017    0         0      800,922   
 eco-4      ECO         -0.200    -1.04     +0.175    n/a       n/a    n/a            49d76a5
 route-6    final       -0.250    -1.44     +0.021    0         0      808,012        0189177
 route-7    final       -0.590    -3.95     +0.009    0         0      807,609        49d76a5
+eco-5      ECO         -0.193    -0.75     +0.042    n/a       n/a    n/a            66027ce
+rev2-1     global rt.  n/a       n/a       n/a       67        n/a    n/a            66027ce
+route-8    final       -0.198    -0.81     +0.032    0         0      n/a            2d1a0aa
+route-9    final       +0.016    0.00      +0.032    0         0      814,500        7f96592
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and

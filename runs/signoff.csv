@@ -5,15 +5,15 @@ deflicker,bench_cout_pixels_per_kcycle,1000
 deflicker,bench_cycles,76222
 deflicker,bench_idle_end_ns,635153
 deflicker,bench_idle_start_ns,618488
-deflicker,cell_area_um2,810010
+deflicker,cell_area_um2,816912
 deflicker,core_area_um2,4.25538e+06
 deflicker,die_area_um2,4.3514e+06
 deflicker,excepted_endpoints,0
 deflicker,exceptions,1
-deflicker,hold_slack_ns,0.009256
+deflicker,hold_slack_ns,0.031672
 deflicker,period_ns,8.333
-deflicker,power_mw,24.0818
-deflicker,setup_slack_ns,-0.589723
+deflicker,power_mw,24.165
+deflicker,setup_slack_ns,0.016135
 deflicker,synth_cells,44678
 deflicker,timed_endpoints,23415
-deflicker,wire_length_um,2.94547e+06
+deflicker,wire_length_um,2.94792e+06
