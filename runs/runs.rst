@@ -13,7 +13,9 @@ and route-6 OpenSTA's on flow/extract.tcl's slow and fast SPEFs, which equal
 sign-off's; route-7's and route-9's are sign-off's, that of eco-5 and route-8
 OpenSTA's on the same SPEFs. The DRC count is the router's except for
 route-5, route-7 and route-9, whose sign-off runs checked the kit's main DRC
-rules clean. eco-5 ran on the working copy of the repair scripts that
+rules clean. route-10's sign-off run was stopped after its timing checks
+(slack passed, electrical failed), and its change to the repair was not
+committed. eco-5 ran on the working copy of the repair scripts that
 commit 2d1a0aa then took in. cts-4 is recorded with route-5.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
@@ -44,6 +46,7 @@ eco-5      ECO         -0.193    -0.75     +0.042    n/a       n/a    n/a       
 rev2-1     global rt.  n/a       n/a       n/a       67        n/a    n/a            66027ce
 route-8    final       -0.198    -0.81     +0.032    0         0      n/a            2d1a0aa
 route-9    final       +0.016    0.00      +0.032    0         0      814,500        7f96592
+route-10   final       +0.016    0.00      +0.031    0         0      n/a            7f96592
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
