@@ -399,6 +399,14 @@ buffer, and each SRAM clock pin is a head of its own. Buffers at the heads'
 inputs balance the heads on the middle of their registers' arrivals, and the
 trunk is routed at double width and spacing.
 
+After routing, the repair on the extracted parasitics balances the heads
+again in its first two rounds, by adding or removing those buffers. Its last
+round leaves the heads alone and delays the clock of a register that still
+misses setup with up to four ``sg13g2_buf_2`` cells at its clock pin, while
+its hold slack and the setup slack of the paths it launches keep 0.15 ns.
+In route-9 this moved six of the solver's product registers by two or three
+buffers each.
+
 SRAM clocks are not gated. Each SRAM wrapper holds ``A_REN`` and ``A_WEN`` low
 whenever ``A_MEN`` is low, forces ``A_MEN`` low while ``scan_en`` is high,
 ties the BIST pins off and ties ``A_DLY`` high.
