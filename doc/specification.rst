@@ -403,7 +403,8 @@ After routing, the repair on the extracted parasitics balances the heads
 again in its first two rounds, by adding or removing those buffers. Its last
 round leaves the heads alone and delays the clock of a register that still
 misses setup with up to four ``sg13g2_buf_2`` cells at its clock pin, while
-its hold slack and the setup slack of the paths it launches keep 0.15 ns.
+its hold slack and the setup slack of the paths it launches still cover
+another buffer (0.1 ns allowed) and 0.05 ns of margin.
 In route-9 this moved six of the solver's product registers by two or three
 buffers each.
 
