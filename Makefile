@@ -46,10 +46,11 @@ $(BUILD)/scan.inputs: $(BUILD)/synth.done FORCE
 
 $(BUILD)/floorplan.inputs: $(BUILD)/scan.done FORCE
 	$(call write_stamp, cat $(SCAN_NETLIST) constraints/deflicker.sdc \
-	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl; $(call config_section,FLOORPLAN))
+	  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/rc.tcl; $(call config_section,FLOORPLAN))
 
 $(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
-	$(call write_stamp, cat $(BUILD)/floorplan.inputs flow/connect.tcl scripts/check_placement.tcl; \
+	$(call write_stamp, cat $(BUILD)/floorplan.inputs flow/sram_channels.tcl flow/sram_release.tcl \
+	  flow/connect.tcl scripts/check_placement.tcl; \
 	  $(call config_section,PLACEMENT))
 
 # SYNTHESIS

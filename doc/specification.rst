@@ -213,9 +213,12 @@ last block row of ``h`` lines gives the row before it ``32 h`` cycles per
 block. So ``h >= 4`` never delays the analysis stream, and a smaller ``h``
 holds ``ana_tready`` low after the next frame's first row until the buffer is
 released. The solver's multiplier is ``MUL_WIDTH`` bits square and computes
-the wide products in ``MUL_WIDTH``-bit slices; its divider is radix 2. A
-block takes ``P + 55`` cycles, where ``P`` is the number of multiplier slices:
-105 cycles at ``MUL_WIDTH`` 8, 72 at 16 and 62 at 32.
+the wide products in ``MUL_WIDTH``-bit slices; its divider is radix 2. The
+multiplier has three register stages: the operands, two partial products
+(the first operand times each half of the second), and their sum, so each of
+the five groups of products drains in 4 cycles. A block takes ``P + 60``
+cycles, where ``P`` is the number of multiplier slices: 110 cycles at
+``MUL_WIDTH`` 8, 77 at 16 and 67 at 32.
 
 The first synthesis of the whole design (Yosys with ABC, slow corner library,
 before scan) gave 28,642 cells at ``MUL_WIDTH`` 16 and 30,511 cells at 32. The

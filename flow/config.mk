@@ -25,6 +25,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire estimates of every stage before extraction
+export LAYER_PARASITICS_FILE = flow/rc.tcl
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -71,7 +74,14 @@ export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 
+# The registers at the SRAM pins are placed in their channels before global placement.
+export PRE_GLOBAL_PLACE_TCL = flow/sram_channels.tcl
+export POST_GLOBAL_PLACE_TCL = flow/sram_release.tcl
 export POST_RESIZE_TCL = flow/connect.tcl
+
+# Repair keeps 10% from the slew and capacitance limits, which routing's detours take up.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # CLOCK TREE
 
@@ -89,8 +99,7 @@ export POST_CTS_TCL = flow/cts.tcl
 
 # ROUTING
 
-# Two gcells at the east edge of the statistics buffers overflowed by one
-# track each on Metal5 (run route-1); the detailed router takes them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# A global route that ends congested stops the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -63,11 +63,16 @@ module solver #(
                                + slices(FACTOR_BITS) * slices(N_SQUARED_BITS)
                                + slices(FACTOR_BITS) * slices(SUM_BITS);
   localparam int FETCH_CYCLES  = 4;
-  localparam int DRAIN_CYCLES  = 3;
+  localparam int DRAIN_CYCLES  = 4;
   localparam int GROUPS        = 5;
   localparam int BLOCK_CYCLES  = FETCH_CYCLES + PRODUCTS + GROUPS * DRAIN_CYCLES
                                + GAIN_STEPS + 1 + 1 + OFFSET_STEPS + 1;
   localparam int BUDGET_CYCLES = 128;
+
+  // The multiplier's second operand is split in two halves, whose partial
+  // products are registered before they are added.
+  localparam int LOW_BITS      = MUL_WIDTH / 2;
+  localparam int HIGH_BITS     = MUL_WIDTH - LOW_BITS;
 
   // Partial products, in issue order. Each group of terms ends with a drain.
   localparam logic [2:0] TERM_N_SRR = 3'd0;
@@ -137,6 +142,11 @@ module solver #(
   logic                    issue_valid;
   logic [2:0]              issue_offset;
   logic                    issue_subtract;
+  logic [MUL_WIDTH+LOW_BITS-1:0]  partial_low;
+  logic [MUL_WIDTH+HIGH_BITS-1:0] partial_high;
+  logic                    partial_valid;
+  logic [2:0]              partial_offset;
+  logic                    partial_subtract;
   logic [2*MUL_WIDTH-1:0]  product;
   logic                    product_valid;
   logic [2:0]              product_offset;
@@ -246,6 +256,7 @@ module solver #(
   end
 
   // MULTIPLIER
+  // Three stages: operands, the two registered partial products, and their sum.
   always_ff @(posedge gated_clk) begin
     if (state == MULTIPLY) begin
       operand_a      <= a_slice;
@@ -254,19 +265,28 @@ module solver #(
       issue_subtract <= term_subtract;
     end
     if (issue_valid) begin
-      product          <= operand_a * operand_b;
-      product_offset   <= issue_offset;
-      product_subtract <= issue_subtract;
+      partial_low      <= operand_a * operand_b[LOW_BITS-1:0];
+      partial_high     <= operand_a * operand_b[MUL_WIDTH-1:LOW_BITS];
+      partial_offset   <= issue_offset;
+      partial_subtract <= issue_subtract;
+    end
+    if (partial_valid) begin
+      product          <= (2*MUL_WIDTH)'(partial_low)
+                        + ((2*MUL_WIDTH)'(partial_high) << LOW_BITS);
+      product_offset   <= partial_offset;
+      product_subtract <= partial_subtract;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       issue_valid   <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       issue_valid   <= state == MULTIPLY;
-      product_valid <= issue_valid;
+      partial_valid <= issue_valid;
+      product_valid <= partial_valid;
     end
   end
 

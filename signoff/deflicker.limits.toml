@@ -99,3 +99,11 @@ min = 1000
 [[goal]]
 figure = "bench_correction_latency_cycles"
 max = 12
+
+# OUTLINE
+# Fixed at RTL freeze: a rectangle twice as wide as tall, sized for 50%
+# utilization of cells and macros (die 2936.64 x 1481.76 um).
+
+[[goal]]
+figure = "die_area_um2"
+max = 4351400

@@ -99,3 +99,11 @@ min = 1000
 [[goal]]
 figure = "bench_correction_latency_cycles"
 max = 12
+
+# OUTLINE
+# Revision 1's die less a north strip of 5% of its height: at most 95% of
+# 4,351,400 um2, with the width unchanged.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4133830
