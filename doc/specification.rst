@@ -450,9 +450,11 @@ so that cells and macros fill 49.5% of it. route-5 itself was laid out on
 the earlier outline of 2886.24 x 1443.96 um, where it filled 50.46%. The
 floorplan follows the data flow from west to east.
 
-- West: the statistics front end beside the ``ana_`` pins, S0 to S3 as two
-  pairs facing shared pin channels, and below them the ring SRAM with the
-  solver and the outlier filter.
+- West: the statistics front end beside the ``ana_`` pins, and S0 to S3 as
+  two facing pairs. S0 faces S2 and S1 faces S3, so that each pin channel
+  holds one word's write data and both of its read multiplexers, and only a
+  buffer's address and enables cross between the channels. Below them are
+  the ring SRAM with the solver and the outlier filter.
 - Centre column: the smoother, control at the north edge under the ``cfg_``,
   ``rsp_`` and ``scan_`` pins, and the clock pin with the trunk running down
   the column.

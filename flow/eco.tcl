@@ -185,18 +185,26 @@ if {$last_round} {
 }
 
 # Buffers that repair_timing adds are resized to sg13g2_buf_4 afterwards, for the same reason as
-# above. The balance buffers that the clock re-balance added in this round are resized with them,
-# and the next round measures the heads as they then are.
+# above. Cells on clock nets keep the size that the clock re-balance gave them: resized with the
+# data buffers, its balance buffers moved the heads after they were measured.
+set clock_cells_kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![info exists before([$inst getName])] &&
       ($master eq "sg13g2_buf_1" || $master eq "sg13g2_buf_2")} {
     set cell [get_cells -quiet [$inst getName]]
-    if {[llength $cell] == 1} {
-      replace_cell $cell sg13g2_buf_4
+    if {[llength $cell] != 1} {
+      continue
     }
+    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength [get_property $output clocks]] > 0} {
+      incr clock_cells_kept
+      continue
+    }
+    replace_cell $cell sg13g2_buf_4
   }
 }
+puts "ECO: $clock_cells_kept new clock-net buffers left at their size"
 
 # USEFUL SKEW
 if {$last_round} {
@@ -269,6 +277,25 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [array size touched] nets to route again"
+
+# CELLS TOUCHED
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {![info exists before($name)]} {
+    incr added
+  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lindex $before($name) 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "ECO: cells added $added, resized $resized, moved $moved"
 
 # ROUTING
 global_connect

@@ -91,12 +91,15 @@ proc sram_size {name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# West: statistics pairs under the north edge, the fit ring below them
+# West: statistics SRAMs under the north edge, the fit ring below them. The SRAMs that hold the
+# same word of the two buffers face each other (S0 and S2, S1 and S3), so that each channel holds
+# that word's write data and both read multiplexers, and only the few address and enable nets of a
+# buffer cross between the channels.
 lassign [sram_size u_stats.u_mem_s0.u_macro] stats_width stats_height
 set x [expr {$core_lx + $spacing}]
 set y [place_sram u_stats.u_mem_s0.u_macro R0 $x [expr {$core_uy - $north_gap - $stats_height}]]
-set y [place_sram u_stats.u_mem_s1.u_macro MX $x [expr {$y - $channel - $stats_height}]]
-set y [place_sram u_stats.u_mem_s2.u_macro R0 $x [expr {$y - $spacing - $stats_height}]]
+set y [place_sram u_stats.u_mem_s2.u_macro MX $x [expr {$y - $channel - $stats_height}]]
+set y [place_sram u_stats.u_mem_s1.u_macro R0 $x [expr {$y - $spacing - $stats_height}]]
 set y [place_sram u_stats.u_mem_s3.u_macro MX $x [expr {$y - $channel - $stats_height}]]
 
 lassign [sram_size u_outlier.u_mem_ring.u_macro] ring_width ring_height

@@ -109,8 +109,8 @@ foreach {region low high} $bounds {
 
 # Planned orientation of each SRAM. The upper SRAM of a facing pair is R0, the lower one MX.
 set planned {
-  u_stats.u_mem_s0.u_macro R0 u_stats.u_mem_s1.u_macro MX
-  u_stats.u_mem_s2.u_macro R0 u_stats.u_mem_s3.u_macro MX
+  u_stats.u_mem_s0.u_macro R0 u_stats.u_mem_s2.u_macro MX
+  u_stats.u_mem_s1.u_macro R0 u_stats.u_mem_s3.u_macro MX
   u_outlier.u_mem_ring.u_macro R0
   u_params.u_bank_e0.u_macro R0 u_params.u_bank_e1.u_macro R0
   u_params.u_bank_o0.u_macro MX u_params.u_bank_o1.u_macro MX

@@ -22,7 +22,7 @@ unset_timing_derate
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
-  source $platform/setRC.tcl
+  source flow/rc.tcl
   estimate_parasitics -placement
 }
 

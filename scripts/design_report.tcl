@@ -22,7 +22,7 @@ if {[info exists ::env(CORNER)]} {
     read_spef $::env(SPEF)
     set parasitics "parasitics from $::env(SPEF)"
   } else {
-    source $platform/setRC.tcl
+    source flow/rc.tcl
     estimate_parasitics -placement
     set parasitics "placement estimates of parasitics"
   }

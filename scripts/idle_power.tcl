@@ -51,7 +51,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   puts "parasitics: [file tail $::env(SPEF)]"
 } else {
-  source $platform/setRC.tcl
+  source flow/rc.tcl
   estimate_parasitics -placement
   puts "parasitics: placement estimate"
 }

@@ -10,7 +10,7 @@ foreach size {64x64 256x32 512x64} {
 }
 read_db $::env(ODB)
 read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 
 # WORST SLACK
