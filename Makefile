@@ -108,7 +108,14 @@ clean:
 picture: $(BUILD)/place.done
 	mkdir -p $(BUILD)/picture runs
 	ODB=$(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/3_4_place_resized.odb BOXES=$(BUILD)/picture/placed.boxes openroad -exit -no_init scripts/layout_boxes.tcl
-	BOXES=$(BUILD)/picture/placed.boxes OUT=runs/placed.png WIDTH=800 HEIGHT=420 klayout -zz -r scripts/layout_picture.py
+	BOXES=$(BUILD)/picture/placed.boxes OUT=runs/placed.png WIDTH=1600 HEIGHT=800 klayout -zz -r scripts/layout_picture.py
+
+# The routed design, or the database given as ODB, drawn to OUT.
+.PHONY: picture-routed
+picture-routed: $(if $(ODB),,$(BUILD)/final.done)
+	mkdir -p $(BUILD)/picture $(dir $(or $(OUT),runs/routed.png))
+	ODB=$(or $(ODB),$(RESULTS)/6_final.odb) BOXES=$(BUILD)/picture/routed.boxes openroad -exit -no_init scripts/layout_boxes.tcl
+	BOXES=$(BUILD)/picture/routed.boxes OUT=$(or $(OUT),runs/routed.png) WIDTH=1600 HEIGHT=800 klayout -zz -r scripts/layout_picture.py
 
 # CLOCK TREE, ROUTING AND FINAL
 
@@ -182,19 +189,24 @@ four-state:
 clock-report: $(if $(ODB),,$(BUILD)/cts.done)
 	status=0; \
 	for corner in slow typ fast; do \
-	  ODB=$(or $(ODB),$(RESULTS)/4_cts.odb) $(if $(SPEF),SPEF=$(SPEF)) CORNER=$$corner \
+	  ODB=$(or $(ODB),$(RESULTS)/4_cts.odb) $(if $(SPEF_DIR),SPEF=$(SPEF_DIR)/$(DESIGN)_$$corner.spef) \
+	    $(if $(SPEF),SPEF=$(SPEF)) CORNER=$$corner \
 	    openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
 
 # DESIGN REPORT
 
+# The specification's utilization limit: 50% for revision 1, 56% on revision 2's outline.
+UTILIZATION_LIMIT ?= 50
+
 # Utilization and the timing at the SRAM pins of the routed design, at both corners.
 .PHONY: design-report
 design-report: ODB ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
-design-report: SPEF ?= $(wildcard $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef)
+design-report: SPEF ?= $(if $(SPEF_DIR),,$(wildcard $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef))
 design-report:
-	ODB=$(ODB) $(if $(SPEF),SPEF=$(SPEF)) openroad -exit -no_init scripts/design_report.tcl
+	ODB=$(ODB) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_DIR),SPEF_DIR=$(SPEF_DIR)) \
+	  LIMIT_UTILIZATION=$(UTILIZATION_LIMIT) openroad -exit -no_init scripts/design_report.tcl
 
 # IDLE POWER
 
@@ -211,26 +223,66 @@ VIEWS := $(BUILD)/views
 
 .PHONY: views
 views: $(BUILD)/final.done
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp constraints/deflicker.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS) \
+	  openroad -exit -no_init scripts/write_views.tcl
+
+# The timing models are written for the functional mode alone. Scan shift gives the same arcs to
+# within 0.1 ps: the case analysis on scan_en leaves both data inputs of each scan flip-flop timed,
+# and a model holds no clock period.
 	for corner in slow typ fast; do \
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner OUT=$(VIEWS) \
-	    openroad -exit -no_init scripts/write_views.tcl || exit 1; \
+	  ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CORNER=$$corner MODE=func \
+	    OUT=$(VIEWS) openroad -exit -no_init scripts/write_views.tcl || exit 1; \
+	done
+
+# Each view is checked against the routed database: the abstract's pins and layers, both
+# netlists read back, and each timing model against flat timing of the same corner and mode.
+	CHECK=abstract ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) openroad -exit -no_init scripts/check_views.tcl
+	CHECK=netlist SUPPLY=0 NETLIST=$(VIEWS)/$(DESIGN).v ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	  openroad -exit -no_init scripts/check_views.tcl
+	CHECK=netlist SUPPLY=1 NETLIST=$(VIEWS)/$(DESIGN)_power.v ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
+	  openroad -exit -no_init scripts/check_views.tcl
+	for corner in slow typ fast; do \
+	  CHECK=flat ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CORNER=$$corner MODE=func \
+	    VIEWS=$(VIEWS) openroad -exit -no_init scripts/check_views.tcl || exit 1; \
+	  CHECK=model CORNER=$$corner MODE=func VIEWS=$(VIEWS) sta -no_init -exit scripts/check_views.tcl || exit 1; \
 	done
 
 # SIGN-OFF
 
-# Every stage from a clean checkout, the sign-off command and the project's own checks.
-.PHONY: signoff
-signoff: views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) scan-shift four-state
-	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef
-	$(MAKE) design-report
-	$(MAKE) idle-power
+# One revision: every stage, the sign-off command and the project's own checks on the routed
+# design. A failing part does not stop the others, and the target fails at the end.
+.PHONY: signoff signoff-revision
+signoff-revision: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(VIEWS) || status=1; \
+	$(MAKE) design-report SPEF_DIR=$(VIEWS) || status=1; \
+	$(MAKE) sram-report ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_slow.spef || status=1; \
+	$(MAKE) idle-power || status=1; \
+	exit $$status
+
+# Both revisions from a clean checkout, revision 2 from revision 1's scan netlist, and the pin
+# comparison of the two routed designs.
+signoff:
+	status=0; \
+	$(MAKE) signoff-revision || status=1; \
+	$(MAKE) $(R2) signoff-revision || status=1; \
+	$(MAKE) pin-compare || status=1; \
+	exit $$status
+
+# SRAM OUTPUTS
+
+# Each SRAM's worst read-data load, at placement or, with SPEF, on the routed design.
+.PHONY: sram-report
+sram-report: ODB ?= $(RESULTS)/3_5_place_dp.odb
+sram-report:
+	ODB=$(ODB) $(if $(SPEF),SPEF=$(SPEF)) openroad -exit -no_init scripts/sram_report.tcl
 
 # PIN COMPARISON
 
@@ -244,12 +296,12 @@ pin-compare:
 # REVISION 2
 
 .PHONY: revision2 revision2-signoff
-R2 := BUILD=build/$(DESIGN)_r2 CONFIG=flow/config_r2.mk FROZEN_NETLIST=$(SCAN_NETLIST) \
+R2 := BUILD=build/$(DESIGN)_r2 CONFIG=flow/config_r2.mk FROZEN_NETLIST=$(SCAN_NETLIST) UTILIZATION_LIMIT=56 \
       SIGNOFF_CONFIG=signoff/$(DESIGN)_r2.toml
 
 revision2: $(BUILD)/scan.done
 	$(MAKE) $(R2) final
 
 revision2-signoff: revision2
-	$(MAKE) $(R2) signoff
+	$(MAKE) $(R2) signoff-revision
 	$(MAKE) pin-compare

@@ -62,6 +62,9 @@ export FLOORPLAN_CELL_GROWTH ?= 1.25
 export FLOORPLAN_CORE_WIDTH ?= 2916.48
 export FLOORPLAN_CORE_HEIGHT ?= 1459.08
 export FLOORPLAN_NORTH_CUT ?= 0
+# Width of the two statistics channels, each of which holds a word's write data and both of its
+# read multiplexers (the bank channels stay at 80 um).
+export FLOORPLAN_STATS_CHANNEL ?= 80
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 
 # The pin script runs as the track hook, right after the core is made, and lays the tracks first.

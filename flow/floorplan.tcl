@@ -55,6 +55,7 @@ puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (n
 # SRAM pins all sit on the bottom edge. A pair faces across a channel: the upper macro is R0,
 # the lower one is flipped (MX) so that its pins are on top.
 set channel 80.0
+set stats_channel $::env(FLOORPLAN_STATS_CHANNEL)
 set spacing 40.0
 set north_gap 40.0
 set pin_keepout 10.0
@@ -98,9 +99,9 @@ proc sram_size {name} {
 lassign [sram_size u_stats.u_mem_s0.u_macro] stats_width stats_height
 set x [expr {$core_lx + $spacing}]
 set y [place_sram u_stats.u_mem_s0.u_macro R0 $x [expr {$core_uy - $north_gap - $stats_height}]]
-set y [place_sram u_stats.u_mem_s2.u_macro MX $x [expr {$y - $channel - $stats_height}]]
+set y [place_sram u_stats.u_mem_s2.u_macro MX $x [expr {$y - $stats_channel - $stats_height}]]
 set y [place_sram u_stats.u_mem_s1.u_macro R0 $x [expr {$y - $spacing - $stats_height}]]
-set y [place_sram u_stats.u_mem_s3.u_macro MX $x [expr {$y - $channel - $stats_height}]]
+set y [place_sram u_stats.u_mem_s3.u_macro MX $x [expr {$y - $stats_channel - $stats_height}]]
 
 lassign [sram_size u_outlier.u_mem_ring.u_macro] ring_width ring_height
 set ring_x [expr {$x + $stats_width - $ring_width}]

@@ -1,5 +1,6 @@
 # Usage: openroad -exit -no_init scripts/design_report.tcl with ODB set, and SPEF for extracted
-# parasitics (else placement estimates). LIMIT_UTILIZATION is in percent, 50 by default. Exits 1
+# parasitics or SPEF_DIR for a folder of deflicker_slow.spef and deflicker_fast.spef (else
+# placement estimates). LIMIT_UTILIZATION is in percent, 50 by default. Exits 1
 # on a failure or on a figure that is missing.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -126,6 +127,14 @@ if {[info exists ::env(SPEF)] && ![file exists $::env(SPEF)]} {
   puts "FAIL: no parasitics file (SPEF=$::env(SPEF))"
   exit 1
 }
+if {[info exists ::env(SPEF_DIR)]} {
+  foreach corner {slow fast} {
+    if {![file exists [file join $::env(SPEF_DIR) deflicker_$corner.spef]]} {
+      puts "FAIL: no $corner parasitics file in $::env(SPEF_DIR)"
+      exit 1
+    }
+  }
+}
 set limit [expr {[info exists ::env(LIMIT_UTILIZATION)] ? $::env(LIMIT_UTILIZATION) : 50}]
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -141,7 +150,7 @@ foreach class {cells fill decap tap antenna} {
   set count($class) 0
   set area($class) 0.0
 }
-foreach class {buffers clock_buffers dummy_loads delay_cells} {
+foreach class {buffers clock_buffers dummy_loads delay_cells flip_flops clock_gates} {
   set count($class) 0
 }
 foreach inst [$block getInsts] {
@@ -181,7 +190,11 @@ foreach inst [$block getInsts] {
       set output [$iterm getNet]
     }
   }
-  if {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* $name]} {
+  if {[string match sg13g2_*lgcp* $name]} {
+    incr count(clock_gates)
+  } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+    incr count(flip_flops)
+  } elseif {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* $name]} {
     incr count(delay_cells)
   } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
     if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
@@ -217,7 +230,12 @@ puts [format "  core %.1f x %.1f um, %.0f um2" [expr {[$core dx] / double($dbu)}
 puts [format "  %-32s %7d %10.0f um2" "SRAM macros" [llength $macros] $macro_area]
 puts [format "  %-32s %7d %10.0f um2  %5.1f%% of the core" "standard cells" $count(cells) \
   $area(cells) [expr {100.0 * $area(cells) / $core_area}]]
-puts [format "    %-30s %7d" "data buffers" $count(buffers)]
+set logic [expr {$count(cells) - $count(flip_flops) - $count(clock_gates) - $count(buffers) \
+  - $count(clock_buffers) - $count(dummy_loads) - $count(delay_cells)}]
+puts [format "    %-30s %7d" "logic" $logic]
+puts [format "    %-30s %7d" "flip-flops" $count(flip_flops)]
+puts [format "    %-30s %7d" "clock gates" $count(clock_gates)]
+puts [format "    %-30s %7d" "repair buffers" $count(buffers)]
 puts [format "    %-30s %7d" "clock buffers and inverters" $count(clock_buffers)]
 puts [format "    %-30s %7d" "clock tree dummy loads" $count(dummy_loads)]
 puts [format "    %-30s %7d" "hold and delay cells" $count(delay_cells)]
@@ -270,6 +288,9 @@ puts "SRAM INPUT HOLD AND OUTPUT SETUP"
 puts [format "  hold and delay cells in the chains to SRAM inputs: %d of %d" $feeding $count(delay_cells)]
 foreach corner {slow fast} {
   set ::env(CORNER) $corner
+  if {[info exists ::env(SPEF_DIR)]} {
+    set ::env(SPEF) [file join $::env(SPEF_DIR) deflicker_$corner.spef]
+  }
   set status [catch {exec openroad -exit -no_init -no_splash [info script] 2>@1} log]
   unset ::env(CORNER)
   puts ""
