@@ -293,6 +293,15 @@ pin-compare: REVISED ?= build/deflicker_r2/results/ihp-sg13g2/$(DESIGN)/base/6_f
 pin-compare:
 	REFERENCE=$(REFERENCE) REVISED=$(REVISED) openroad -exit -no_init scripts/pin_compare.tcl
 
+# PIN TABLE
+
+# doc/pins.rst from the floorplans of both revisions.
+.PHONY: pin-table
+pin-table:
+	REFERENCE=build/deflicker/results/ihp-sg13g2/$(DESIGN)/base/2_floorplan.odb \
+	  REVISED=build/deflicker_r2/results/ihp-sg13g2/$(DESIGN)/base/2_floorplan.odb OUT=doc/pins.rst \
+	  openroad -exit -no_init scripts/pin_table.tcl
+
 # REVISION 2
 
 .PHONY: revision2 revision2-signoff
@@ -305,3 +314,21 @@ revision2: $(BUILD)/scan.done
 revision2-signoff: revision2
 	$(MAKE) $(R2) signoff-revision
 	$(MAKE) pin-compare
+
+# SOLVER PROOF
+
+# The mutant copy loads the gain division at the end of every drain, where the solver loads it
+# only after the contrast term. When rtl/solver.sv no longer matches each of the four edited
+# lines, the line count differs and the target stops before the proof.
+FORMAL := build/formal
+
+.PHONY: prove-solver
+prove-solver:
+	rm -rf $(FORMAL)
+	mkdir -p $(FORMAL)
+	sed -e 's/^module solver #(/module solver_mutant #(/' \
+	    -e 's/^\(  assign load_gain_division = .*\) && term == TERM_MC_NN;$$/\1;/' \
+	    -e 's/<= operand_a \* operand_b\[/<= solver_miter.u_design.operand_a * solver_miter.u_design.operand_b[/' \
+	    rtl/solver.sv > $(FORMAL)/solver_mutant.sv
+	test "$$(diff rtl/solver.sv $(FORMAL)/solver_mutant.sv | grep -c '^>')" -eq 4
+	cd formal && sby -f -d ../$(FORMAL)/solver solver.sby

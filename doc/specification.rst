@@ -409,11 +409,13 @@ misses setup with up to four ``sg13g2_buf_2`` cells at its clock pin, while
 its hold slack and the setup slack of the paths it launches still cover
 another buffer (0.1 ns allowed) and 0.05 ns of margin.
 In route-9 this moved six of the solver's product registers by two or three
-buffers each.
+buffers each. No sizing step of the repair other than the re-balance
+changes a cell on a clock net.
 
 SRAM clocks are not gated. Each SRAM wrapper holds ``A_REN`` and ``A_WEN`` low
-whenever ``A_MEN`` is low, forces ``A_MEN`` low while ``scan_en`` is high,
-ties the BIST pins off and ties ``A_DLY`` high.
+whenever ``A_MEN`` is low, never raises ``A_REN`` in a write cycle, forces
+``A_MEN`` low while ``scan_en`` is high, ties the BIST pins off and ties
+``A_DLY`` high.
 
 Every flip-flop is a scan flip-flop. Eight chains are stitched on the
 synthesised netlist in unit order before the floorplan, from ``scan_in[i]``
@@ -470,6 +472,50 @@ No west or east pin lies in the top 8% of the height, because the second
 revision gives the top 5% to the neighbouring block and keeps those pins'
 coordinates.
 
+Registers at the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before global placement, a script (flow/sram_channels.tcl) finds every
+register whose D input is an SRAM's read-data pin, and every register whose
+output drives pins of one SRAM and nothing else but the next scan input,
+and places them in that SRAM's channel. Capture registers sit under their
+pins in the two rows next to the pin edge's 10 um keep-out, and input
+registers (the banks' address and write-data copies) take the next rows
+at the mean position of their pins. They stay fixed through global
+placement and are then released, so that detailed placement can move a
+register that repair resizes. The banks and the ring get 64 and 32 capture
+registers each, and each bank 41 input registers. The statistics SRAMs feed
+multiplexers and are left to the placer, which the pairing by word keeps
+inside one channel. Hold cells that repair adds later at SRAM inputs are
+placed by repair itself, between those registers and the pins.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The second revision (flow/config_r2.mk) gives up 5% of the die height on
+the north side: the core is 2916.48 x 1383.48 um, the die 2936.64 x
+1406.16 um, with the same south-west origin. The SRAMs keep their x
+positions and their distance from the north edge, so every west, south and
+east pin and every north pin's x position stays as in the first revision.
+
+On the first revision's floorplan the shorter core ended global routing
+with an overflow of 67 at the ends of the lower statistics channel (runs
+rev2-1 and rev2-2). The second revision therefore widens both statistics
+channels from 80 to 100 um, which the region under the ring gives up, and
+places cells to a density of 0.55 instead of 0.65, so that the space in the
+south-west and south-east corners is used. The clock structure, the pin
+plan and the bank array are those of the first revision.
+
+Estimates before extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage before extraction estimates wires with flow/rc.tcl: the
+platform's correlated layer values, with the capacitance raised by the
+1.12 that sign-off applies to the kit's rules at the slow corner, and the
+cut resistance of the kit's technology LEF, a tenth of which the platform
+assumed. Repair keeps 10% from the slew and capacitance limits, which
+routing's detours take up.
+
 RTL freeze
 ----------
 
@@ -484,6 +530,14 @@ array (route-4), so each pin channel now selects and registers its words
 on a clock gate of its own, and the store's read latency is 5 cycles. The
 status counters are separate registers, because sign-off's RTL comparison
 could not pair the counter array with the synthesised netlist.
+
+One change followed the freeze, in commit 875b3e6. The solver's 32 x 32
+product missed setup by 0.172 ns in route-7 and 0.198 ns in route-8 at
+``u_solver.product``, and route-9 met it only by delaying the product
+registers' clock. The multiplier now registers its two partial products
+before their sum, which adds a cycle to each group's drain (see Budget).
+The scan-inserted netlist of that commit is the one that the second
+revision keeps.
 
 Units
 -----

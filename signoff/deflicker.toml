@@ -12,12 +12,15 @@ extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tests/models/sram_macros.v"]
 
 [[mode]]
 name = "func"

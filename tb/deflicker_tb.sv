@@ -165,6 +165,7 @@ module deflicker_tb;
   real         idle_start_ns = 0.0;
   bit          idle_ana_reported = 1'b0;
   bit          idle_cfg_reported = 1'b0;
+  longint unsigned idle_sram_start = 0;       // SRAM accesses counted before the tail
 
   // ENTRIES, RANDOM NUMBERS AND REPORTS
   function automatic logic [39:0] entry(int file, int index);
@@ -221,6 +222,19 @@ module deflicker_tb;
     return transfers[file] * 1000 / (last_transfer[file] - first_transfer[file] + 1);
   endfunction
 
+  // The SRAM models count every cycle with A_MEN high. Once the case is done, the streams are
+  // stalled and the back end has finished, so no macro may be enabled in the tail.
+  task automatic check_idle_sram();
+    longint unsigned accesses;
+
+    accesses = sram_activity::accesses - idle_sram_start;
+    if (sram_activity::accesses == 0)
+      fail("no SRAM access counted in the whole run, so the idle check cannot judge");
+    else if (accesses != 0)
+      fail($sformatf("%0d SRAM accesses in the %0d idle cycles of the tail, the last by %s",
+                     accesses, workload ? IDLE_WINDOW : TAIL_CYCLES, sram_activity::last_access));
+  endtask
+
   task automatic finish_run();
     $display("ana %0d beats, cin %0d beats, cfg %0d words, cout %0d beats, rsp %0d words",
              transfers[ANA], transfers[CIN], transfers[CFG], transfers[COUT], transfers[RSP]);
@@ -229,6 +243,8 @@ module deflicker_tb;
       $display("FIGURE correction_latency_cycles %0d", worst_latency);
     else
       $display("note: no correction beat ran without a cout stall, so no latency was measured");
+    if (tail && tail_remaining == 0)
+      check_idle_sram();
     if (workload) begin
       $display("FIGURE ana_pixels_per_kcycle %0d", per_kcycle(ANA));
       $display("FIGURE cout_pixels_per_kcycle %0d", per_kcycle(COUT));
@@ -748,6 +764,7 @@ module deflicker_tb;
         tail = 1'b1;
         tail_remaining = workload ? IDLE_WINDOW : TAIL_CYCLES;
         idle_start_ns = $realtime;
+        idle_sram_start = sram_activity::accesses;
       end else if (tail) begin
         if (!ana_tready && !idle_ana_reported) begin
           idle_ana_reported = 1'b1;
