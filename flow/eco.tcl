@@ -196,8 +196,8 @@ foreach inst [$block getInsts] {
     if {[llength $cell] != 1} {
       continue
     }
-    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    if {[llength [get_property $output clocks]] > 0} {
+    set buffer_pin [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength [get_property $buffer_pin clocks]] > 0} {
       incr clock_cells_kept
       continue
     }
