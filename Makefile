@@ -14,7 +14,7 @@ SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
 SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
 RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 
-.PHONY: all synth scan floorplan place check-floorplan picture cts route eco final clock-report clean FORCE
+.PHONY: all synth scan floorplan place check-floorplan picture cts route eco fix final clock-report clean FORCE
 all: place check-floorplan
 
 synth: $(BUILD)/synth.done
@@ -122,6 +122,7 @@ picture-routed: $(if $(ODB),,$(BUILD)/final.done)
 cts: $(BUILD)/cts.done
 route: $(BUILD)/route.done
 eco: $(BUILD)/eco.done
+fix: $(BUILD)/fix.done
 final: $(BUILD)/final.done
 
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
@@ -152,7 +153,7 @@ $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
 	  flow/eco_skew.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_route_eco_round3.odb
 	test -f $(RESULTS)/5_route_eco_input.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_input.odb
 	ECO_INPUT=5_route_eco_input $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	ECO_INPUT=5_route_eco_input ECO_OUTPUT=5_route_eco_round1 \
@@ -165,7 +166,18 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	  $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco run
 	touch $@
 
-$(BUILD)/final.done: $(BUILD)/eco.done
+# The last repair changes cells in place on the rounds' result, which it keeps as round 3.
+$(BUILD)/fix.inputs: $(BUILD)/eco.done FORCE
+	$(call write_stamp, cat $(BUILD)/eco.inputs flow/eco_fix.tcl)
+
+$(BUILD)/fix.done: $(BUILD)/fix.inputs
+	rm -f $@
+	test -f $(RESULTS)/5_route_eco_round3.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_round3.odb
+	ECO_INPUT=5_route_eco_round3 $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_10_extract run
+	ECO_INPUT=5_route_eco_round3 $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_11_fix run
+	touch $@
+
+$(BUILD)/final.done: $(BUILD)/fix.done
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=base do-final do-gds
 	touch $@
