@@ -487,7 +487,9 @@ register that repair resizes. The banks and the ring get 64 and 32 capture
 registers each, and each bank 41 input registers. The statistics SRAMs feed
 multiplexers and are left to the placer, which the pairing by word keeps
 inside one channel. Hold cells that repair adds later at SRAM inputs are
-placed by repair itself, between those registers and the pins.
+not held by the step. In route-11 the hold chain of one of O2's data
+inputs lies below that mirrored bank, on the far side from its pins, and
+its wires run round the macro (runs/route-11.rst).
 
 Second revision
 ~~~~~~~~~~~~~~~
@@ -505,6 +507,16 @@ channels from 80 to 100 um, which the region under the ring gives up, and
 places cells to a density of 0.55 instead of 0.65, so that the space in the
 south-west and south-east corners is used. The clock structure, the pin
 plan and the bank array are those of the first revision.
+
+Last repair
+~~~~~~~~~~~
+
+After the three rounds, a stage of its own (flow/eco_fix.tcl) reads the
+rounds' result with its extraction and changes cells in place only, so
+that every net keeps its extracted wire while it is timed. Hold repair can
+resize a fanout buffer into a delay cell, so every delay cell with more
+than one load becomes an ``sg13g2_buf_8`` again, cells are sized for setup,
+and hold repair then adds delay at the pins that need it.
 
 Estimates before extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

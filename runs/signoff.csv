@@ -2,18 +2,18 @@ name,figure,value
 deflicker,bench_ana_pixels_per_kcycle,1000
 deflicker,bench_correction_latency_cycles,6
 deflicker,bench_cout_pixels_per_kcycle,1000
-deflicker,bench_cycles,76222
-deflicker,bench_idle_end_ns,635153
-deflicker,bench_idle_start_ns,618488
-deflicker,cell_area_um2,816912
+deflicker,bench_cycles,76242
+deflicker,bench_idle_end_ns,635320
+deflicker,bench_idle_start_ns,618655
+deflicker,cell_area_um2,814181
 deflicker,core_area_um2,4.25538e+06
 deflicker,die_area_um2,4.3514e+06
 deflicker,excepted_endpoints,0
 deflicker,exceptions,1
-deflicker,hold_slack_ns,0.031672
+deflicker,hold_slack_ns,0.006922
 deflicker,period_ns,8.333
-deflicker,power_mw,24.165
-deflicker,setup_slack_ns,0.016135
-deflicker,synth_cells,44678
-deflicker,timed_endpoints,23415
-deflicker,wire_length_um,2.94792e+06
+deflicker,power_mw,23.8191
+deflicker,setup_slack_ns,0.271814
+deflicker,synth_cells,44850
+deflicker,timed_endpoints,23683
+deflicker,wire_length_um,2.8859e+06
