@@ -15,12 +15,12 @@ Both revisions have their origin at the die's south-west corner. The core
 is inset by 10.08 um (21 sites) on the west and east and by 11.34 um (three
 rows) on the south and north.
 
-==========  =====================  ===================================  =============
-revision    die (um)               core (um)                            die area (um2)
-==========  =====================  ===================================  =============
-1           2936.64 x 1481.76      (10.08, 11.34) to (2926.56, 1470.42)    4,351,396
-2           2936.64 x 1406.16      (10.08, 11.34) to (2926.56, 1394.82)    4,129,386
-==========  =====================  ===================================  =============
+========  =================  ====================================  ==============
+revision  die (um)           core (um)                             die area (um2)
+========  =================  ====================================  ==============
+1         2936.64 x 1481.76  (10.08, 11.34) to (2926.56, 1470.42)  4,351,396
+2         2936.64 x 1406.16  (10.08, 11.34) to (2926.56, 1394.82)  4,129,386
+========  =================  ====================================  ==============
 
 Revision 2 is 75.6 um (20 rows) shorter, which is 5.1% of revision 1's die
 height.
@@ -69,7 +69,21 @@ Clock
   column to clock gates and head buffers. The chip's tree should balance the
   block by its insertion delay.
 
-@@CLOCK TABLE@@
+Insertion delay is the latest clock arrival at any register or SRAM
+clock pin from the ``clk`` pin, and the spread is the latest less the
+earliest, from the project's clock report on each revision's final
+database with its extracted parasitics:
+
+=======  ===================  ===================  =========================
+corner   revision 1           revision 2           target
+=======  ===================  ===================  =========================
+slow     2.800 ns, 0.598 ns   2.743 ns, 0.681 ns   3.0 ns, 0.6 ns
+typical  1.863 ns, 0.418 ns   1.820 ns, 0.493 ns   3.0 ns, 0.6 ns
+fast     1.313 ns, 0.336 ns   1.280 ns, 0.385 ns   3.0 ns, 0.6 ns
+=======  ===================  ===================  =========================
+
+Each cell gives the insertion delay and the spread (runs route-11 and
+rev2-3). Revision 2's spread at slow misses the target.
 
 - Port budgets count from the mean clock arrival at the block's registers.
   The chip balances the block's insertion delay, and only a port register's
@@ -82,20 +96,20 @@ Each budget is the time outside the block, counted from the mean clock
 arrival at the block's registers, in functional mode at the slow corner.
 Hold is met with no time outside the block (``-min 0``).
 
-==========================================  =====================  ===========
-ports                                       direction              outside
-==========================================  =====================  ===========
-``ana_tdata ana_tvalid ana_tlast ana_tuser``  in                   3.3 ns
-``ana_tready``                              out                    3.3 ns
-``cin_tdata cin_tvalid cin_tlast cin_tuser``  in                   4.2 ns
-``cin_tready``                              out                    4.2 ns
-``cout_tdata cout_tvalid cout_tlast ...``   out                    3.7 ns
-``cout_tready``                             in                     3.7 ns
-``cfg_data cfg_valid cfg_last rst_n``       in                     4.5 ns
-``cfg_ready rsp_data rsp_valid rsp_last``   out                    4.5 ns
-``rsp_ready scan_in``                       in                     4.5 ns
-``scan_out``                                out                    4.5 ns
-==========================================  =====================  ===========
+================================================  =========  =======
+ports                                             direction  outside
+================================================  =========  =======
+``ana_tdata ana_tvalid ana_tlast ana_tuser``      in         3.3 ns
+``ana_tready``                                    out        3.3 ns
+``cin_tdata cin_tvalid cin_tlast cin_tuser``      in         4.2 ns
+``cin_tready``                                    out        4.2 ns
+``cout_tdata cout_tvalid cout_tlast cout_tuser``  out        3.7 ns
+``cout_tready``                                   in         3.7 ns
+``cfg_data cfg_valid cfg_last rst_n``             in         4.5 ns
+``cfg_ready rsp_data rsp_valid rsp_last``         out        4.5 ns
+``rsp_ready scan_in``                             in         4.5 ns
+``scan_out``                                      out        4.5 ns
+================================================  =========  =======
 
 Inputs are timed from an ``sg13g2_buf_4`` driver, outputs into 20 fF. In
 scan shift (40 ns) every port has 10 ns outside.
@@ -150,7 +164,22 @@ scan-inserted netlist.
 Power
 -----
 
-@@POWER@@
+From sign-off's power check, with the activity of the testbench's
+workload run, revision 1 draws 23.8 mW (route-11) and revision 2 25.7 mW
+(rev2-3). The project's own
+script simulates the workload on the routed netlist and reads standard-cell
+power at the typical corner over a sustained window of 2,000 cycles with
+both streams moving, and over 2,000 idle cycles with both streams stalled
+and the back end finished:
+
+==========  ===================  ==========  =============
+revision    full load            idle        idle share
+==========  ===================  ==========  =============
+1           31.29 mW             3.52 mW     11.3%
+2           33.75 mW             3.57 mW     10.6%
+==========  ===================  ==========  =============
+
+The SRAMs add 0.15 mW at full load. The target for the idle share is 15%.
 
 Views
 -----
@@ -159,9 +188,85 @@ Views
 (``build/deflicker/views`` and, with revision 2's settings,
 ``build/deflicker_r2/views``); they are not kept in the repository.
 
-@@VIEWS@@
+==============================  ==============================================
+file                            content
+==============================  ==============================================
+``deflicker.gds``               layout, with the SRAMs' GDS merged
+``deflicker.lef``               abstract: signal pins, ``VDD`` and ``VSS`` on
+                                TopMetal1, obstructions on Metal1 to Metal5
+                                and TopMetal1, nothing on TopMetal2
+``deflicker.v``                 netlist without supply pins or physical cells
+``deflicker_power.v``           netlist with supply pins and every cell
+``deflicker_slow.spef``         parasitics, kit's rules times 1.12
+``deflicker_typ.spef``          parasitics, kit's nominal rules
+``deflicker_fast.spef``         parasitics, kit's rules times 0.88
+``deflicker_func_slow.lib``     timing model, functional mode, slow corner
+``deflicker_func_typ.lib``      timing model, functional mode, typical corner
+``deflicker_func_fast.lib``     timing model, functional mode, fast corner
+``func.sdc``, ``shift.sdc``     constraints of each mode
+``deflicker.sdc``               the constraints both modes read
+==============================  ==============================================
+
+``make views`` checks each view against the routed database and stops on a
+mismatch. The abstract's pins must equal the database's pins in name, use,
+layer and rectangle, and its supply pins must be on TopMetal1 alone. Both
+netlists are read back and linked, and every cell and connection must match
+the database. Each timing model is compared with flat timing of the routed
+database at its corner: setup and hold at every input within 20 ps, and
+clock-to-output at every output within 20 ps or 2%. On route-11 the largest
+difference was 5 ps; all 500 port timings passed at every corner.
+
+Scan shift needs no model of its own, since the case analysis on
+``scan_en`` changes no port arc and a model holds no clock period. The
+models leave out the constraints' 5% timing derates, which the chip's own
+on-chip variation must cover; on route-11 the derates move port timing by
+up to 0.31 ns at slow. The hand-off SDC reads the sign-off command's
+helper for the budgets' reference (``at_mean_arrival``), so the chip team
+needs that helper or the budgets rewritten as plain delays.
 
 Differences between the revisions
 ---------------------------------
 
-@@REVISIONS@@
+Revision 2 keeps revision 1's scan-inserted netlist unchanged and redoes
+everything from the floorplan on. Its floorplan differs only in the north
+cut, the 100 um statistics channels and a placement density of 0.55 (see
+the deflicker unit specification, Second revision).
+
+``make pin-compare`` compares the pins of the two routed databases. On
+route-11 and rev2-3 it printed::
+
+    reference  build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1481760
+    revised    build/deflicker_r2/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1406160
+    coordinates in database units, 1000 per um
+
+    edge      compared  differing  missing  extra
+    west            36          0        0      0
+    south           36          0        0      0
+    east            36          0        0      0
+    north           89          0        0      0
+    supply           2          0        0      0
+    other            0          0        0      0
+    north order of 89 pins: same
+
+    PASS
+
+It was seen to fail on a bad input: with one west pin moved by one track
+and two north pins swapped in a copy of revision 2's database, it printed::
+
+    edge      compared  differing  missing  extra
+    west            36          1        0      0
+    south           36          0        0      0
+    east            36          0        0      0
+    north           89          2        0      0
+    supply           2          0        0      0
+    other            0          0        0      0
+    north order of 89 pins: differs
+
+    4 differences
+      west ana_tdata[0]: Metal3 0 1092740 1000 1092940 became Metal3 0 1093160 1000 1093360
+      north cfg_data[2]: layer and x extent Metal4 1014140 1014340 became Metal4 1010300 1010500
+      north cfg_data[3]: layer and x extent Metal4 1010300 1010500 became Metal4 1014140 1014340
+      north order: north pin 29 from the west is cfg_data[3] in the reference and cfg_data[2] in the revised design
+    FAIL
+
+and exited with status 1.

@@ -16,7 +16,11 @@ route-5, route-7 and route-9, whose sign-off runs checked the kit's main DRC
 rules clean. route-10's sign-off run was stopped after its timing checks
 (slack passed, electrical failed), and its change to the repair was not
 committed. eco-5 ran on the working copy of the repair scripts that
-commit 2d1a0aa then took in. cts-4 is recorded with route-5.
+commit 2d1a0aa then took in. cts-4 is recorded with route-5. route-11's
+and rev2-3's figures are sign-off's; route-11's stages up to routing ran
+at commit dc0b4a0 and its repair with the scripts of 4919d0d and 793121d,
+and rev2-3 ran at 9b8e897 up to routing and at 4919d0d from the repair on
+(their records say how). The area column is sign-off's cell area.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -47,6 +51,9 @@ rev2-1     global rt.  n/a       n/a       n/a       67        n/a    n/a       
 route-8    final       -0.198    -0.81     +0.032    0         0      n/a            2d1a0aa
 route-9    final       +0.016    0.00      +0.032    0         0      814,500        7f96592
 route-10   final       +0.016    0.00      +0.031    0         0      n/a            7f96592
+rev2-2     global rt.  n/a       n/a       n/a       67        n/a    n/a            00bf9b2
+route-11   final       +0.272    0.00      +0.007    0         0      814,181        dc0b4a0
+rev2-3     final       -0.072    -0.07     -0.038    0         0      807,600        4919d0d
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
