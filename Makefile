@@ -149,7 +149,7 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 # three rounds: each sees the last one's new nets as routed and extracted. The last round, the one
 # that writes 5_route, only resizes cells and adds useful skew.
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
-	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl \
+	$(call write_stamp, cat $(BUILD)/route.inputs flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl flow/eco_clock.tcl \
 	  flow/eco_skew.tcl)
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
@@ -270,7 +270,7 @@ views: $(BUILD)/final.done
 .PHONY: signoff signoff-revision
 signoff-revision: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
+	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(VIEWS) || status=1; \
@@ -280,11 +280,15 @@ signoff-revision: views
 	exit $$status
 
 # Both revisions from a clean checkout, revision 2 from revision 1's scan netlist, and the pin
-# comparison of the two routed designs.
+# comparison of the two routed designs. The revisions are built and checked side by side, at
+# THREADS and R2_THREADS. Both sign-off runs write runs/signoff.csv, so they take turns.
 signoff:
+	$(MAKE) scan
 	status=0; \
-	$(MAKE) signoff-revision || status=1; \
-	$(MAKE) $(R2) signoff-revision || status=1; \
+	$(MAKE) signoff-revision & first=$$!; \
+	$(MAKE) $(R2) signoff-revision & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
 	$(MAKE) pin-compare || status=1; \
 	exit $$status
 
@@ -317,8 +321,9 @@ pin-table:
 # REVISION 2
 
 .PHONY: revision2 revision2-signoff
+R2_THREADS ?= 6
 R2 := BUILD=build/$(DESIGN)_r2 CONFIG=flow/config_r2.mk FROZEN_NETLIST=$(SCAN_NETLIST) UTILIZATION_LIMIT=56 \
-      SIGNOFF_CONFIG=signoff/$(DESIGN)_r2.toml
+      SIGNOFF_CONFIG=signoff/$(DESIGN)_r2.toml THREADS=$(R2_THREADS)
 
 revision2: $(BUILD)/scan.done
 	$(MAKE) $(R2) final

@@ -487,9 +487,12 @@ register that repair resizes. The banks and the ring get 64 and 32 capture
 registers each, and each bank 41 input registers. The statistics SRAMs feed
 multiplexers and are left to the placer, which the pairing by word keeps
 inside one channel. Hold cells that repair adds later at SRAM inputs are
-not held by the step. In route-11 the hold chain of one of O2's data
-inputs lies below that mirrored bank, on the far side from its pins, and
-its wires run round the macro (runs/route-11.rst).
+not held by the step, and are legalised into the gaps of their channel
+with every older cell locked. In route-11 the last repair made 271 hold
+cells into the wider ``sg13g2_buf_8``, which no longer fitted their sites,
+and the legaliser moved some of them up to 280 um, to below bank O2, on
+the far side from its pins. The repair now leaves hold chains alone (see
+below), and in fix-1 the same database moved no cell further than 52 um.
 
 Second revision
 ~~~~~~~~~~~~~~~
@@ -513,10 +516,21 @@ Last repair
 
 After the three rounds, a stage of its own (flow/eco_fix.tcl) reads the
 rounds' result with its extraction and changes cells in place only, so
-that every net keeps its extracted wire while it is timed. Hold repair can
-resize a fanout buffer into a delay cell, so every delay cell with more
-than one load becomes an ``sg13g2_buf_8`` again, cells are sized for setup,
-and hold repair then adds delay at the pins that need it.
+that every net keeps its extracted wire while it is timed. It makes each
+delay cell that drives more than one load, and that hold repair did not
+add, an ``sg13g2_buf_4``, which fits the delay cell's sites. A buffer or
+inverter that drives a pin within 10% of its slew or capacitance limit at
+slow is made one size stronger, because sign-off's extraction reads slews
+about 8% above the repair's at the SRAM inputs. Cells are then sized for
+setup, and hold repair adds delay at the pins that need it.
+
+The resizer counts delay cells as buffers. With ``sg13g2_buf_1`` and
+``buf_2`` barred from the repair rounds' new buffers, repair_design in
+route-11's first round built 37 fanout trees of ``sg13g2_dlygate4sd3_1``,
+and the solver's read register missed setup by 1.22 ns behind them. The
+rounds therefore bar the delay cells from every step but hold repair.
+Hold chains often drive two loads, an SRAM input and the next scan cell,
+and are left as they are.
 
 Estimates before extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

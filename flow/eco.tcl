@@ -24,11 +24,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # STATE BEFORE
+source [file join [file dirname [info script]] eco_steps.tcl]
 set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+eco_snapshot before
 
 # REPAIR
 # The clock tree is left as routed. repair_clock_nets put sg13g2_buf_1 cells on the trunk's leaf
@@ -129,14 +127,21 @@ foreach name $drivers {
 # New buffers are sized on nets that have no parasitics until they are routed (EST-0027: wire
 # load models), so repair_design takes none below sg13g2_buf_4. An sg13g2_buf_1 that it added
 # drove 332 fF once routed and cost 1.7 ns on the statistics unit's partial sums (route-7).
+# Delay cells are buffers to the resizer as well: with the small buffers barred, round 1 of
+# route-11 built 37 fanout trees of sg13g2_dlygate4sd3_1, and the solver's read register missed
+# setup by 1.22 ns behind them. They stay barred until hold repair.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $delay_cells
 
 # Weak drivers on long routed nets had slews of 2 to 3.4 ns at slow (route-5): a nand3_1 took
 # 1.6 ns into 145 fF on the SRAM read path, and buf_1 cells drove 300 fF on the reset's path to
 # the clock gates. The repair holds slews to 1.5 ns, tighter than the library's 2.5 ns. Nets of
 # new buffers have no parasitics until they are routed, so the repair sees them light: a margin
-# of a fifth on capacitance, and further rounds after routing, make up for that.
-repair_design -cap_margin 20
+# of a fifth on capacitance, and further rounds after routing, make up for that. Sign-off's
+# extraction reads slews about 8% above this session's at the SRAM inputs (u_bank_o2 A_BM[22]
+# 0.598 ns against 0.554 in route-11), so slews get a margin of a tenth.
+repair_design -slew_margin 10 -cap_margin 20
 
 # Where a net runs round a macro, repair_design may find no place for a buffer on its straight
 # path: o21ai_1 cells, the kit's only size, kept 3.4 ns of slew into 220 fF (route-5). Such a
@@ -211,110 +216,16 @@ if {$last_round} {
   source [file join [file dirname [info script]] eco_skew.tcl]
 }
 
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.03 -verbose
 foreach net $held_nets {
   unset_dont_touch $net
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# Only new and resized cells are legalised. Unlocked, the legaliser moved other cells by up to
-# 231 um (run eco-2).
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-
-# Nets of new, resized or moved cells lose their wires, so that the router connects them anew.
-array set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] &&
-      [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
-      [lindex $before($name) 1] eq [$inst getLocation]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set touched([$net getName]) $net
-    }
-  }
-}
-foreach name [array names touched] {
-  set wire [$touched($name) getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# So are the nets to which the clock re-balance moved a head.
-foreach name $::eco_clock_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    set touched($name) $net
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# The trunk's nets with the wide rule are routed again too. Read back with their wires, they came
-# out of the router shorter and open at the driver (run route-5).
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    set touched([$net getName]) $net
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [array size touched] nets to route again"
-
-# CELLS TOUCHED
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isFiller]} {
-    continue
-  }
-  if {![info exists before($name)]} {
-    incr added
-  } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[lindex $before($name) 1] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-puts "ECO: cells added $added, resized $resized, moved $moved"
-
-# ROUTING
-global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas
-if {![design_is_routed]} {
-  utl::error FLW 830 "nets left unrouted after the repair"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_legalise before
+set nets [eco_unroute before $::eco_clock_nets]
+puts "ECO: $nets nets to route again"
+puts "ECO: [eco_count before]"
+eco_route $::env(REPORTS_DIR)/${output}_drc.rpt
 
 # The router's 5_route.sdc stays: this session's constraints hold the tighter slew limit.
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
