@@ -14,7 +14,7 @@ SYNTH_RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/synth
 SCAN_NETLIST := $(BUILD)/$(DESIGN)_scan.v
 RESULTS := $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base
 
-.PHONY: all synth scan floorplan place check-floorplan picture cts route eco fix final clock-report clean FORCE
+.PHONY: all synth scan floorplan place check-floorplan picture cts route eco fix recheck final clock-report clean FORCE
 all: place check-floorplan
 
 synth: $(BUILD)/synth.done
@@ -123,6 +123,7 @@ cts: $(BUILD)/cts.done
 route: $(BUILD)/route.done
 eco: $(BUILD)/eco.done
 fix: $(BUILD)/fix.done
+recheck: $(BUILD)/recheck.done
 final: $(BUILD)/final.done
 
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
@@ -171,13 +172,25 @@ $(BUILD)/fix.inputs: $(BUILD)/eco.done FORCE
 	$(call write_stamp, cat $(BUILD)/eco.inputs flow/eco_fix.tcl)
 
 $(BUILD)/fix.done: $(BUILD)/fix.inputs
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_route_fixed.odb
 	test -f $(RESULTS)/5_route_eco_round3.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_eco_round3.odb
 	ECO_INPUT=5_route_eco_round3 $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_10_extract run
 	ECO_INPUT=5_route_eco_round3 $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_11_fix run
 	touch $@
 
-$(BUILD)/final.done: $(BUILD)/fix.done
+# The last repair's routes are measured on their own extraction, and a pin over its slew limit
+# gets a buffer. The stage keeps the last repair's result as 5_route_fixed.
+$(BUILD)/recheck.inputs: $(BUILD)/fix.done FORCE
+	$(call write_stamp, cat $(BUILD)/fix.inputs flow/eco_recheck.tcl)
+
+$(BUILD)/recheck.done: $(BUILD)/recheck.inputs
+	rm -f $@
+	test -f $(RESULTS)/5_route_fixed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_fixed.odb
+	ECO_INPUT=5_route_fixed $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_12_extract run
+	ECO_INPUT=5_route_fixed $(ORFS) FLOW_VARIANT=base RUN_SCRIPT=flow/eco_recheck.tcl RUN_LOG_NAME_STEM=5_13_recheck run
+	touch $@
+
+$(BUILD)/final.done: $(BUILD)/recheck.done
 	rm -f $@
 	$(ORFS) FLOW_VARIANT=base do-final do-gds
 	touch $@
