@@ -3,9 +3,8 @@ rev2-4: revision 2 from revision 1's scan netlist, with the repair fixes
 
 rev2-4 is revision 2 of ``make signoff``, 6 threads, from an empty build
 folder that took route-12's scan-inserted netlist (``FROZEN_NETLIST``).
-As with route-12, the stages up to routing ran at commit efd161e and every
-later stage at commits 087ae7f (repair rounds, last repair) and fe3b99a
-(recheck, final, sign-off). Up to routing it repeats rev2-3: the repair
+As with route-12, the stages up to routing ran at commit efd161e, the
+repair stages at 087ae7f, and the rest as ``make signoff`` at fe3b99a. Up to routing it repeats rev2-3: the repair
 read the same figures on the router's output (-1.585 ns setup, -0.093 ns
 hold).
 
@@ -59,12 +58,38 @@ repair's layout of this revision::
     figures: setup_slack_ns=0.14 hold_slack_ns=0.031784 power_mw=25.726
              cell_area_um2=8.0834e+05 die_area_um2=4.1294e+06
 
-The project's checks passed on it too: clock at slow 2.649 ns insertion and
-0.569 ns spread (typical 1.745 and 0.427, fast 1.217 and 0.329),
-utilization 52.24%, worst SRAM read-data load 62.7 fF (S3 A_DOUT[11]),
-idle power 10.6% of full load, scan shift through all eight chains, and
-the four-state reset. The recheck stage then added its two buffers, so
-that layout is not the one of record.
+The project's checks passed on it too. The recheck stage then added its
+two buffers, so that layout is not the one of record.
+
+Sign-off
+--------
+
+``make signoff`` at commit fe3b99a, ``signoff run signoff/deflicker_r2.toml
+--record -j 6``, after the recheck's two buffers::
+
+    SIGNOFF PASS deflicker_r2: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.139999 hold_slack_ns=0.031181 power_mw=25.726
+             cell_area_um2=808371 die_area_um2=4129386 drc_violations=0
+      frozen ports and logic: 0 changes
+      ir drop/VDD 0.0908% (1.09 mV), VSS 0.1025% (1.23 mV)
+
+==============================  ===============  ===============
+figure                          rev2-3           rev2-4
+==============================  ===============  ===============
+setup at slow (sign-off)        -0.072 ns        +0.140 ns
+hold, worst corner (sign-off)   -0.038 ns        +0.031 ns
+slew and capacitance pins over  18               0
+clock at slow, own report       2.743, 0.681 ns  2.649, 0.569 ns
+clock at typical                1.820, 0.493 ns  1.745, 0.427 ns
+clock at fast                   1.280, 0.385 ns  1.217, 0.329 ns
+utilization                     52.23%           52.24%
+idle over full-load power       10.6%            10.6%
+worst SRAM read-data load       64.1 fF          62.7 fF
+==============================  ===============  ===============
+
+The own checks in the same run passed as they did before the recheck,
+with the same figures, and so did the views' checks and the pin
+comparison against route-12 (runs/pin-compare.txt).
 
 Left as it is
 -------------

@@ -4,10 +4,11 @@ route-12: revision 1 from an empty build folder, with the repair fixes
 route-12 is revision 1 of ``make signoff``, 8 threads, from an empty build
 folder. Synthesis to routing ran at commit efd161e (``make scan`` and
 ``make route``, while the repair's changes were being tested on copies of
-route-11), and every later stage at commit fe3b99a. The stamps of the
-stages up to routing hold the same hashes at both commits, so make went
-on from the repair. No stamp was edited and no database was copied
-between builds.
+route-11), the repair stages at commit 087ae7f, and the recheck, final,
+views, sign-off and own checks as ``make signoff`` at commit fe3b99a.
+The stamps of every stage up to the last repair hold the same hashes at
+all three commits, so each make went on from where the last had stopped.
+No stamp was edited and no database was copied between builds.
 
 Up to routing the run repeats route-11 exactly: its clock tree database
 is the same file, byte for byte, and global routing ended with the same
@@ -81,3 +82,43 @@ limit at slow::
     ECO recheck: u_params.u_bank_e2.u_macro/A_DIN[31], slew 0.758 ns
     ECO recheck: u_params.u_bank_e2.u_macro/A_DIN[41], slew 0.569 ns
     ECO recheck: cells added 4, resized 0, moved 0, 12 nets to route again
+
+Sign-off
+--------
+
+``make signoff`` at commit fe3b99a, ``signoff run signoff/deflicker.toml
+--record -j 8``::
+
+    SIGNOFF PASS deflicker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.284566 hold_slack_ns=0.034359 power_mw=23.791
+             cell_area_um2=808547 die_area_um2=4351396 drc_violations=0
+      slew at slow: 0 pins over; worst u_params.u_bank_e3.u_macro/A_DIN[33] 0.561 ns (at most 0.5952)
+      capacitance at slow: worst u_stats.u_mem_s2.u_macro/A_DOUT[0] 35.77 fF (at most 64)
+      ir drop/VDD 0.0898% (1.08 mV), VSS 0.0835% (1 mV)
+
+The release run of the same database (``signoff run --release``, commit
+fcbaec5, nothing pending) also read SIGNOFF PASS.
+
+==============================  ===============  ===============
+figure                          route-11         route-12
+==============================  ===============  ===============
+setup at slow (sign-off)        +0.272 ns        +0.285 ns
+hold, worst corner (sign-off)   +0.007 ns        +0.034 ns
+slew and capacitance pins over  15               0
+clock at slow, own report       2.800, 0.598 ns  2.762, 0.554 ns
+clock at typical                1.863, 0.418 ns  1.842, 0.418 ns
+clock at fast                   1.313, 0.336 ns  1.300, 0.345 ns
+utilization                     49.66%           49.53%
+idle over full-load power       11.3%            11.2%
+worst SRAM read-data load       34.1 fF          35.8 fF
+hold and delay cells            1,502            1,280
+==============================  ===============  ===============
+
+The own checks in the same run passed: scan shift through all eight
+chains (694 and 695 flops), the four-state reset (no control output
+unknown in 455 cycles), the clock report at every corner, the design
+report (SRAM input hold +0.062 ns at slow and +0.034 ns at fast, setup
+from A_DOUT +0.694 ns), the SRAM report and idle power (31.26 mW
+sustained, 3.50 mW idle). Every view of ``make views`` was checked against
+the database and passed; the timing models matched flat timing to 5.6 ps.
+No SRAM output got a buffer from the repair.

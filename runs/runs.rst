@@ -20,7 +20,12 @@ commit 2d1a0aa then took in. cts-4 is recorded with route-5. route-11's
 and rev2-3's figures are sign-off's; route-11's stages up to routing ran
 at commit dc0b4a0 and its repair with the scripts of 4919d0d and 793121d,
 and rev2-3 ran at 9b8e897 up to routing and at 4919d0d from the repair on
-(their records say how). The area column is sign-off's cell area.
+(their records say how). fix-1 and fix-2 ran the last repair again on
+copies of route-11's build folder; their figures are sign-off's, and fix-1's
+script differs from commit 087ae7f in two places (runs/fix-1.rst). route-12
+and rev2-4 are ``make signoff`` from an empty build folder, at commit efd161e
+up to routing and fe3b99a after it (runs/route-12.rst); their figures are
+sign-off's. The area column is sign-off's cell area.
 
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 run        stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -54,6 +59,10 @@ route-10   final       +0.016    0.00      +0.031    0         0      n/a       
 rev2-2     global rt.  n/a       n/a       n/a       67        n/a    n/a            00bf9b2
 route-11   final       +0.272    0.00      +0.007    0         0      814,181        dc0b4a0
 rev2-3     final       -0.072    -0.07     -0.038    0         0      807,600        4919d0d
+fix-1      last rep.   +0.255    0.00      +0.033    n/a       0      808,063        087ae7f
+fix-2      last rep.   +0.254    0.00      +0.033    n/a       0      n/a            087ae7f
+route-12   final       +0.285    0.00      +0.034    0         0      808,547        fe3b99a
+rev2-4     final       +0.140    0.00      +0.031    0         0      808,371        fe3b99a
 =========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
