@@ -77,13 +77,13 @@ database with its extracted parasitics:
 =======  ===================  ===================  =========================
 corner   revision 1           revision 2           target
 =======  ===================  ===================  =========================
-slow     2.800 ns, 0.598 ns   2.743 ns, 0.681 ns   3.0 ns, 0.6 ns
-typical  1.863 ns, 0.418 ns   1.820 ns, 0.493 ns   3.0 ns, 0.6 ns
-fast     1.313 ns, 0.336 ns   1.280 ns, 0.385 ns   3.0 ns, 0.6 ns
+slow     2.762 ns, 0.554 ns   2.649 ns, 0.569 ns   3.0 ns, 0.6 ns
+typical  1.842 ns, 0.418 ns   1.745 ns, 0.427 ns   3.0 ns, 0.6 ns
+fast     1.300 ns, 0.345 ns   1.217 ns, 0.329 ns   3.0 ns, 0.6 ns
 =======  ===================  ===================  =========================
 
-Each cell gives the insertion delay and the spread (runs route-11 and
-rev2-3). Revision 2's spread at slow misses the target.
+Each cell gives the insertion delay and the spread (runs route-12 and
+rev2-4).
 
 - Port budgets count from the mean clock arrival at the block's registers.
   The chip balances the block's insertion delay, and only a port register's
@@ -165,8 +165,8 @@ Power
 -----
 
 From sign-off's power check, with the activity of the testbench's
-workload run, revision 1 draws 23.8 mW (route-11) and revision 2 25.7 mW
-(rev2-3). The project's own
+workload run, revision 1 draws 23.8 mW (route-12) and revision 2 25.7 mW
+(rev2-4). The project's own
 script simulates the workload on the routed netlist and reads standard-cell
 power at the typical corner over a sustained window of 2,000 cycles with
 both streams moving, and over 2,000 idle cycles with both streams stalled
@@ -175,8 +175,8 @@ and the back end finished:
 ==========  ===================  ==========  =============
 revision    full load            idle        idle share
 ==========  ===================  ==========  =============
-1           31.29 mW             3.52 mW     11.3%
-2           33.75 mW             3.57 mW     10.6%
+1           31.26 mW             3.50 mW     11.2%
+2           33.78 mW             3.59 mW     10.6%
 ==========  ===================  ==========  =============
 
 The SRAMs add 0.15 mW at full load. The target for the idle share is 15%.
@@ -213,14 +213,15 @@ layer and rectangle, and its supply pins must be on TopMetal1 alone. Both
 netlists are read back and linked, and every cell and connection must match
 the database. Each timing model is compared with flat timing of the routed
 database at its corner: setup and hold at every input within 20 ps, and
-clock-to-output at every output within 20 ps or 2%. On route-11 the largest
-difference was 5 ps; all 500 port timings passed at every corner.
+clock-to-output at every output within 20 ps or 2%. On route-12 and
+rev2-4 the largest difference was 6.1 ps; all 500 port timings passed at
+every corner.
 
 Scan shift needs no model of its own, since the case analysis on
 ``scan_en`` changes no port arc and a model holds no clock period. The
 models leave out the constraints' 5% timing derates, which the chip's own
-on-chip variation must cover; on route-11 the derates move port timing by
-up to 0.31 ns at slow. The hand-off SDC reads the sign-off command's
+on-chip variation must cover; on route-12 the derates move port timing by
+up to 0.28 ns at slow. The hand-off SDC reads the sign-off command's
 helper for the budgets' reference (``at_mean_arrival``), so the chip team
 needs that helper or the budgets rewritten as plain delays.
 
@@ -233,7 +234,7 @@ cut, the 100 um statistics channels and a placement density of 0.55 (see
 the deflicker unit specification, Second revision).
 
 ``make pin-compare`` compares the pins of the two routed databases. On
-route-11 and rev2-3 it printed::
+route-12 and rev2-4 it printed::
 
     reference  build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1481760
     revised    build/deflicker_r2/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1406160

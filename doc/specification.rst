@@ -532,6 +532,13 @@ rounds therefore bar the delay cells from every step but hold repair.
 Hold chains often drive two loads, an SRAM input and the next scan cell,
 and are left as they are.
 
+The last repair's own routes are not timed in its session. A stage after
+it (flow/eco_recheck.tcl) extracts the result, and every SRAM or register
+input over 95% of its slew limit at slow gets an ``sg13g2_buf_4`` beside
+it, with hold repair and a route of the changed nets after. In route-12 a
+rerouted net to bank E2's A_DIN[31] had come back at 0.758 ns against the
+SRAM's 0.595 ns, and the stage buffered it and three inputs near the limit.
+
 Estimates before extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

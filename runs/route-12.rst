@@ -97,7 +97,8 @@ Sign-off
       ir drop/VDD 0.0898% (1.08 mV), VSS 0.0835% (1 mV)
 
 The release run of the same database (``signoff run --release``, commit
-fcbaec5, nothing pending) also read SIGNOFF PASS.
+576b89d, nothing pending) also read SIGNOFF PASS, as did revision 2's
+(runs/release-1.0.txt).
 
 ==============================  ===============  ===============
 figure                          route-11         route-12
