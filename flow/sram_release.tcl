@@ -7,4 +7,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-puts "SRAM channel: $released registers released after global placement"
+puts "SRAM channel: $released cells released after global placement"

@@ -111,6 +111,17 @@ if {[info exists ::env(CORNER)]} {
   set path [lindex $paths 0]
   puts [format "corner %s: worst setup slack from A_DOUT %.3f ns at %s" $corner \
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  foreach name [lsort $macro_names] {
+    set paths [find_timing_paths -path_delay max -through [get_pins $name/A_DOUT*] \
+                 -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "corner $corner: no setup path starts at $name A_DOUT"
+      exit 1
+    }
+    set path [lindex $paths 0]
+    puts [format "  %-32s %7.3f ns at %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
   exit 0
 }
 

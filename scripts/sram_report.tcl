@@ -1,6 +1,7 @@
 # Usage: openroad -exit -no_init scripts/sram_report.tcl with ODB set, and SPEF for extracted
 # parasitics (else placement estimates). Prints each SRAM's worst read-data load at the slow
-# corner and exits 1 when a pin is over its capacitance limit or a figure is missing.
+# corner and the count of its read-data nets that drive a buffer, and exits 1 when a pin is over
+# its capacitance limit, a read-data net is buffered or a figure is missing.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -33,11 +34,18 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set worst_cap -1
   set worst_pin ""
   set worst_length 0
+  set buffered 0
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {[regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
+        incr buffered
+        break
+      }
+    }
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     sta::redirect_string_begin
     report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
@@ -59,12 +67,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     puts "SRAM outputs: [$inst getName] has no connected read-data pin"
     exit 1
   }
-  set verdict [expr {$worst_cap > $limit ? "FAIL" : "pass"}]
+  # A buffer on a read-data net hides a long route from the load figure, so it fails too.
+  set verdict [expr {$worst_cap > $limit || $buffered > 0 ? "FAIL" : "pass"}]
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  puts [format "%s %-32s %-11s %6.2f fF  %7.1f um half-perimeter" $verdict [$inst getName] \
-    $worst_pin [expr {$worst_cap * 1000}] $worst_length]
+  puts [format "%s %-32s %-11s %6.2f fF  %7.1f um half-perimeter  %2d buffered" $verdict [$inst getName] \
+    $worst_pin [expr {$worst_cap * 1000}] $worst_length $buffered]
 }
 if {$macros == 0} {
   puts "SRAM outputs: no SRAM macro in the design"
