@@ -276,14 +276,43 @@ views: $(BUILD)/final.done
 	  CHECK=model CORNER=$$corner MODE=func VIEWS=$(VIEWS) sta -no_init -exit scripts/check_views.tcl || exit 1; \
 	done
 
+# The hand-off constraints are the flow's own, resolved by the sign-off helper as sign-off reads
+# them and written as plain SDC. Each corner has a file of its own, because the helper picks the
+# reference register at each corner.
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef MODE=$$mode CORNER=$$corner \
+	      OUT=$(VIEWS)/$(DESIGN)_$${mode}_$$corner.sdc openroad -exit -no_init scripts/write_handoff_sdc.tcl || exit 1; \
+	  done; \
+	done
+
+# Each hand-off SDC read by plain sta on the views, one corner to a session, with its worst setup
+# and hold held to sign-off's figures for the same mode and corner.
+SIGNOFF_REPORT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check:
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    VIEWS=$(VIEWS) MODE=$$mode CORNER=$$corner REPORT=$(SIGNOFF_REPORT) \
+	      sta -no_init -exit scripts/check_handoff_sdc.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
 
 # One revision: every stage, the sign-off command and the project's own checks on the routed
 # design. A failing part does not stop the others, and the target fails at the end.
 .PHONY: signoff signoff-revision
+# A release adds --release to the flags, so that the same run applies the release bars.
+SIGNOFF_FLAGS ?= --record
+
 signoff-revision: views
 	status=0; \
-	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
+	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(MAKE) handoff-sdc-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(VIEWS) || status=1; \
@@ -303,6 +332,28 @@ signoff:
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	$(MAKE) pin-compare || status=1; \
+	exit $$status
+
+# EXTRA DRC RULES
+
+# The sign-off configurations leave out the kit's extra rules, which take up to an hour a revision.
+# This target runs them on both revisions' routed GDS side by side, each with its own report folder.
+.PHONY: drc-extra
+DRC_EXTRA_BUILD ?= build/$(DESIGN)
+DRC_EXTRA_R2_BUILD ?= build/$(DESIGN)_r2
+DRC_EXTRA_THREADS ?= 4
+DRC_EXTRA := signoff run signoff/extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS)
+
+drc-extra:
+	mkdir -p build/drc_extra
+	status=0; \
+	$(DRC_EXTRA) -D revision=$(DESIGN) -D build=$(DRC_EXTRA_BUILD) --out build/drc_extra/$(DESIGN) \
+	  >build/drc_extra/$(DESIGN).log 2>&1 & first=$$!; \
+	$(DRC_EXTRA) -D revision=$(DESIGN)_r2 -D build=$(DRC_EXTRA_R2_BUILD) --out build/drc_extra/$(DESIGN)_r2 \
+	  >build/drc_extra/$(DESIGN)_r2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	tail -n 4 build/drc_extra/$(DESIGN).log build/drc_extra/$(DESIGN)_r2.log; \
 	exit $$status
 
 # SRAM OUTPUTS

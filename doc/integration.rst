@@ -203,8 +203,12 @@ file                            content
 ``deflicker_func_slow.lib``     timing model, functional mode, slow corner
 ``deflicker_func_typ.lib``      timing model, functional mode, typical corner
 ``deflicker_func_fast.lib``     timing model, functional mode, fast corner
-``func.sdc``, ``shift.sdc``     constraints of each mode
-``deflicker.sdc``               the constraints both modes read
+``deflicker_func_slow.sdc``     constraints, functional mode, slow corner,
+                                and likewise for ``func`` and ``shift`` at
+                                ``slow``, ``typ`` and ``fast``
+``func.sdc``, ``shift.sdc``     the flow's own constraints of each mode, which
+                                need the sign-off command's helper
+``deflicker.sdc``               the flow's constraints that both modes read
 ==============================  ==============================================
 
 ``make views`` checks each view against the routed database and stops on a
@@ -221,9 +225,89 @@ Scan shift needs no model of its own, since the case analysis on
 ``scan_en`` changes no port arc and a model holds no clock period. The
 models leave out the constraints' 5% timing derates, which the chip's own
 on-chip variation must cover; on route-12 the derates move port timing by
-up to 0.28 ns at slow. The hand-off SDC reads the sign-off command's
-helper for the budgets' reference (``at_mean_arrival``), so the chip team
-needs that helper or the budgets rewritten as plain delays.
+up to 0.28 ns at slow.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC files are plain SDC, which OpenSTA reads with nothing but
+the Liberty files, ``deflicker.v`` and the SPEF of the same corner. Each
+holds the clock with its uncertainty and ``set_propagated_clock``, the 5%
+derates, the case analysis on ``scan_en``, the driving cell and load of
+every port, and every port budget as a ``set_input_delay`` or
+``set_output_delay`` with ``-reference_pin`` on one register clock pin.
+
+``scripts/write_handoff_sdc.tcl`` reads the flow's own constraints of the
+mode as sign-off reads them: on the routed database with the corner's
+parasitics, the tree marked as built and the clock propagated. The helper
+then measures the clock arrival at every register clock pin (SRAMs and
+clock gates aside), takes their mean, and returns the register whose
+arrival is nearest that mean. The file is written by ``write_sdc`` from
+the constraints as the timer holds them, so every value is the one the
+helper applied. The script stops if a port delay has no reference pin or
+if the delays name more than one.
+
+The chosen register differs between corners, so each corner has a file
+of its own. On route-12 the slow corner's register is 18.5 ps from the
+mean at fast, and the fast corner's is 56 ps from the mean at slow.
+With the wrong corner's file the check below fails, for example
+by 19.5 ps on route-12's functional setup at fast.
+
+============  ========  ======================================================
+revision      corner    reference pin
+============  ========  ======================================================
+1 (route-12)  slow      ``u_outlier.centre_column[59]$_SDFFCE_PN0P_/CLK``
+1 (route-12)  typical   ``u_params.channel_b_odd[34]$_DFF_P_/CLK``
+1 (route-12)  fast      ``u_solver.next_col[2]$_SDFFE_PP0P_/CLK``
+2 (rev2-4)    slow      ``u_stats.entry_n[6]$_SDFFCE_PP0P_/CLK``
+2 (rev2-4)    typical   ``u_correct.u_output.skid_data[6]$_SDFFE_PP0P_/CLK``
+2 (rev2-4)    fast      ``u_params.gen_channel[4].capture[7]$_DFF_P_/CLK``
+============  ========  ======================================================
+
+Both modes use the same pin at a corner. A new routed database will
+generally give other pins.
+
+``make handoff-sdc-check`` reads each file in plain ``sta`` on the views,
+one corner to a session, and compares the worst setup and hold slack with
+sign-off's figures for the same mode and corner in the sign-off report
+(``SIGNOFF_REPORT``, by default the revision's own). A difference over
+5 ps fails, and so does any warning while the views are read, a missing
+file or a missing figure. ``make signoff-revision`` runs it after the
+sign-off command. On the release 1.0 databases every file matched
+sign-off to 1 ps or better (slack in ns):
+
+========  =====  =======  ===========  ===========  ===========  ===========
+revision  mode   corner   setup,       setup,       hold,        hold,
+                          sign-off     hand-off     sign-off     hand-off
+========  =====  =======  ===========  ===========  ===========  ===========
+1         func   slow     0.284566     0.284566     0.061666     0.061666
+1         func   typ      1.639811     1.639811     0.053265     0.053265
+1         func   fast     2.200288     2.200288     0.034359     0.034359
+1         shift  slow     25.706727    25.706728    0.252434     0.252434
+1         shift  typ      27.337059    27.337060    0.156498     0.156498
+1         shift  fast     28.228044    28.228045    0.045751     0.045751
+2         func   slow     0.139999     0.139999     0.032250     0.032250
+2         func   typ      1.639101     1.639101     0.045394     0.045394
+2         func   fast     2.261824     2.261824     0.031181     0.031181
+2         shift  slow     25.166880    25.166881    0.149616     0.149616
+2         shift  typ      26.957469    26.957470    0.089104     0.089104
+2         shift  fast     27.982686    27.982687    0.035468     0.035468
+========  =====  =======  ===========  ===========  ===========  ===========
+
+The check was seen to fail on a bad input. With the ``-max`` input delay
+of ``cin_tvalid``, the start of route-12's worst functional setup path at
+slow, raised from 4.2 to 4.3 ns in a copy of the file, it printed::
+
+    check  mode  corner     sign-off     hand-off difference
+    setup  func  slow      0.284566     0.184566  -0.100000  over 5 ps
+    hold   func  slow      0.061666     0.061666   0.000000
+    FAIL: budget_func_slow.sdc: 1 of 2 worst slacks differ from route-12.json by more than 5 ps
+
+and exited with status 1. The file names in the last line are shortened
+here.
+
+Note that sign-off also times recovery, removal and clock gating checks.
+These are OpenSTA's defaults, and the check sets them again.
 
 Differences between the revisions
 ---------------------------------
