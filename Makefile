@@ -306,12 +306,9 @@ handoff-sdc-check:
 # One revision: every stage, the sign-off command and the project's own checks on the routed
 # design. A failing part does not stop the others, and the target fails at the end.
 .PHONY: signoff signoff-revision
-# A release adds --release to the flags, so that the same run applies the release bars.
-SIGNOFF_FLAGS ?= --record
-
 signoff-revision: views
 	status=0; \
-	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) four-state || status=1; \
@@ -336,8 +333,9 @@ signoff:
 
 # EXTRA DRC RULES
 
-# The sign-off configurations leave out the kit's extra rules, which take up to an hour a revision.
-# This target runs them on both revisions' routed GDS side by side, each with its own report folder.
+# The sign-off configurations leave out the kit's extra rules, whose latch-up rules alone ran for
+# three to four hours a revision. This target runs them on both revisions' routed GDS side by side,
+# each with its own report folder, so that the sign-off folders stay as they are.
 .PHONY: drc-extra
 DRC_EXTRA_BUILD ?= build/$(DESIGN)
 DRC_EXTRA_R2_BUILD ?= build/$(DESIGN)_r2

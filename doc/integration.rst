@@ -227,6 +227,19 @@ models leave out the constraints' 5% timing derates, which the chip's own
 on-chip variation must cover; on route-12 the derates move port timing by
 up to 0.28 ns at slow.
 
+Fill and DRC
+~~~~~~~~~~~~
+
+The block is delivered unfilled. Its GDS holds no filler shapes and nothing
+on TopMetal2, so the kit's density rules (for example M1.j, a global
+Metal1 density of at least 35%) are the chip's, to be checked after the
+chip's own fill. Sign-off checks the kit's main DRC rules. The kit's extra
+rules take hours on this die and run on their own in ``make drc-extra``.
+On the release 1.0 layouts of both revisions they found no marker (run
+drc-extra-1). Their rules for fill, pads and the seal ring found no such
+shapes in the block and must be run on the chip's GDS. The SRAMs are the
+kit's macros and were not checked inside.
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 

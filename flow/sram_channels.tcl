@@ -53,81 +53,49 @@ foreach macro $macros {
 # READ MULTIPLEXERS
 
 # Read data that meets no register at the pin feeds a multiplexer first, often one shared with the
-# facing macro. The cells on such a pin's net stay beside their macro. The rest of the cone, up to
-# the registers that take its result, goes to the rows behind them, at the mean x of the pins that
-# reach it, on the side of the first of its macros by name.
-proc read_cone {iterm depth_limit} {
-  set found [dict create]
-  set front [list [$iterm getNet]]
-  for {set depth 0} {$depth < $depth_limit && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {[$load isOutputSignal] || [[$inst getMaster] isBlock] || [dict exists $found $inst]} {
-          continue
-        }
-        if {[is_register $inst]} {
-          if {[[$load getMTerm] getName] eq "D"} {
-            dict set found $inst $depth
-          }
-          continue
-        }
-        dict set found $inst $depth
-        foreach output [$inst getITerms] {
-          set driven [$output getNet]
-          if {[$output isOutputSignal] && $driven ne "NULL" && [llength [$driven getITerms]] <= 6} {
-            lappend next $driven
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $found
-}
-
-set cone_first [dict create]
-set cone_rest [dict create]
-set cone_shared {}
-set cone_depth [dict create]
-set cone_pins [dict create]
-set cone_macros [dict create]
+# facing macro. Only the cells on the read-data nets are held: a cell of one macro's pin goes to the
+# first row beside it, and a cell on the nets of both facing macros midway between their pins. The
+# registers behind them stay free, because holding them in the channel (place-6) drew the statistics
+# accumulators after them and left a 0.74 ns path from the squarer.
+set mux_first [dict create]
+set mux_shared {}
+set mux_pins [dict create]
+set mux_macros [dict create]
 foreach macro $macros {
-  dict set cone_first [$macro getName] {}
-  dict set cone_rest [$macro getName] {}
+  dict set mux_first [$macro getName] {}
 }
-foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+foreach macro $macros {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
       continue
     }
+    set loads {}
     set captured 0
     foreach load [$net getITerms] {
-      if {[$load getInst] ne $macro && [[$load getMTerm] getName] eq "D" && [is_register [$load getInst]]} {
+      set inst [$load getInst]
+      if {$inst eq $macro || [$load isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {![is_register $inst]} {
+        lappend loads $inst
+      } elseif {[[$load getMTerm] getName] eq "D"} {
         set captured 1
       }
     }
     if {$captured} {
       continue
     }
-    set pin [pin_centre $iterm]
-    dict for {inst depth} [read_cone $iterm 4] {
-      if {![dict exists $cone_depth $inst] || $depth < [dict get $cone_depth $inst]} {
-        dict set cone_depth $inst $depth
-      }
-      dict lappend cone_pins $inst $pin
-      dict lappend cone_macros $inst [$macro getName]
+    foreach inst $loads {
+      dict lappend mux_pins $inst [pin_centre $iterm]
+      dict lappend mux_macros $inst [$macro getName]
     }
   }
 }
 
-# A cell on the read-data nets of two facing macros goes midway between their pins.
-dict for {inst depth} $cone_depth {
+dict for {inst pins} $mux_pins {
   set xsum 0
   set ysum 0
-  set pins [dict get $cone_pins $inst]
   foreach pin $pins {
     lassign $pin x y
     set xsum [expr {$xsum + $x}]
@@ -135,18 +103,16 @@ dict for {inst depth} $cone_depth {
   }
   set x [expr {round(double($xsum) / [llength $pins])}]
   set y [expr {round(double($ysum) / [llength $pins])}]
-  set owners [lsort -unique [dict get $cone_macros $inst]]
-  if {$depth > 0} {
-    dict lappend cone_rest [lindex $owners 0] [list $inst $x]
-  } elseif {[llength $owners] == 1} {
-    dict lappend cone_first [lindex $owners 0] [list $inst $x]
+  set owners [lsort -unique [dict get $mux_macros $inst]]
+  if {[llength $owners] == 1} {
+    dict lappend mux_first [lindex $owners 0] [list $inst $x]
   } else {
-    lappend cone_shared [list $inst $x $y]
+    lappend mux_shared [list $inst $x $y]
   }
 }
 
 set taken [dict create]
-dict for {inst depth} $cone_depth {
+dict for {inst pins} $mux_pins {
   dict set taken [$inst getName] 1
 }
 foreach macro $macros {
@@ -303,23 +269,7 @@ foreach macro $macros {
     incr index
   }
 
-  # The rest of a read cone is dealt over enough rows to fill each by half, so that no cell is
-  # pushed far from its pin.
-  set rest [lsort -integer -index 1 [dict get $cone_rest $name]]
-  set width 0
-  foreach cell $rest {
-    incr width [[[lindex $cell 0] getMaster] getWidth]
-  }
-  set span [expr {[$box xMax] - [$box xMin]}]
-  set count [expr {int(ceil(2.0 * $width / $span))}]
-  set groups [list $even $odd [dict get $inputs $name] [dict get $cone_first $name]]
-  for {set part 0} {$part < $count} {incr part} {
-    set group {}
-    for {set index $part} {$index < [llength $rest]} {incr index $count} {
-      lappend group [lindex $rest $index]
-    }
-    lappend groups $group
-  }
+  set groups [list $even $odd [dict get $inputs $name] [dict get $mux_first $name]]
 
   set pending {}
   set level 0
@@ -341,15 +291,15 @@ foreach macro $macros {
   }
 
   set count [expr {[llength [dict get $captures $name]] + [llength [dict get $inputs $name]]
-                   + [llength [dict get $cone_first $name]] + [llength $rest]}]
+                   + [llength [dict get $mux_first $name]]}]
   incr total $count
-  puts [format "SRAM channel: %-32s %3d capture, %3d input registers, %3d + %3d read cone cells, %2d rows" \
+  puts [format "SRAM channel: %-32s %3d capture, %3d input registers, %3d multiplexer cells, %2d rows" \
     $name [llength [dict get $captures $name]] [llength [dict get $inputs $name]] \
-    [llength [dict get $cone_first $name]] [llength $rest] $level]
+    [llength [dict get $mux_first $name]] $level]
 }
 # Shared cells take the row nearest their wish, then the rows beside it in turn.
 set rows_by_level [dict create]
-foreach cell $cone_shared {
+foreach cell $mux_shared {
   lassign $cell inst x y
   set level [expr {int(round(double($y - $row_base) / $row_height - 0.5))}]
   dict lappend rows_by_level $level [list $inst $x]
@@ -360,7 +310,7 @@ dict for {level cells} $rows_by_level {
   set offset 0
   while {[llength $pending]} {
     if {$offset > 12} {
-      utl::error FLW 821 "[llength $pending] shared read cells find no site in the channel"
+      utl::error FLW 821 "[llength $pending] shared multiplexer cells find no site in the channel"
     }
     set ylow [expr {$row_base + ($level + ($offset % 2 ? ($offset + 1) / 2 : -$offset / 2)) * $row_height}]
     set pending [place_row $pending $ylow [expr {$ylow + $row_height}]]
@@ -369,5 +319,5 @@ dict for {level cells} $rows_by_level {
   incr shared_count [llength $cells]
 }
 incr total $shared_count
-puts "SRAM channel: $shared_count read cells shared by two macros, midway between their pins"
+puts "SRAM channel: $shared_count multiplexer cells shared by two macros, midway between their pins"
 puts "SRAM channel: $total cells fixed for global placement"

@@ -101,8 +101,9 @@ solver's nets reach them there.
 The worst setup from A_DOUT per macro on release 1.0 (design report, slow
 corner, routed): revision 1 S0 to S3 +0.772, +1.425, +1.222, +1.406 ns;
 revision 2 +0.735, +0.151, +0.730, +0.140 ns, where S1 and S3 held the
-design's worst path. The routed figures after the change come from the
-release 1.1 run (runs/release-1.1.rst).
+design's worst path.
 
-Not checked here: detailed routing and the repair rounds of this placement,
-which only the release run did.
+Detailed routing and the repair rounds of this placement ran only in the
+``make signoff`` of commit bb800c2 (route-13 and rev2-5), where revision 2
+failed on a path that the held registers had drawn out (runs/route-13.rst).
+place-7 holds the multiplexers alone.

@@ -3,9 +3,8 @@ name = "${revision}_extra_rules"
 design = "design.json"
 patience = 4
 
-# Sign-off leaves the kit's extra rules out over 10,000 cells, so make drc-extra runs them here,
-# on a revision's routed GDS, with -D revision=deflicker_r2 -D build=build/deflicker_r2 for
-# revision 2.
+# The kit's extra DRC rules, which the sign-off configurations leave out. make drc-extra runs this
+# file with --only drc once for each revision (-D revision=deflicker_r2 -D build=build/deflicker_r2).
 [vars]
 revision = "deflicker"
 build = "build/deflicker"
