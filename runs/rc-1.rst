@@ -83,7 +83,24 @@ Global route again on copies of the release 1.0 clock-tree databases with
 C's values (not routed, not extracted): the repair inserted 392 buffers on
 revision 2, against 265, and ended at -1.007 ns (``entry_rr[29]``); on
 revision 1 it ended at -0.786 ns, at a ``nand2b_1`` that the repair left on
-2.2 mm. The release 1.1 run's own figures are in runs/release-1.1.rst.
+2.2 mm.
+
+In route-13 and rev2-5, the first build with these values, the
+global-route databases read -0.517 ns (revision 1) and -0.741 ns
+(revision 2) with the flow's estimate, and the router's output extracted
+-0.679 and -0.889 ns: a miss of 0.16 and 0.15 ns, where rev2-4 missed by
+0.67 ns and route-12 by 0.20 ns (pessimistic). Over revision 2's 150 worst
+extracted endpoints the spread of estimate minus extraction is 0.38 ns
+(0.24 on revision 1). Revision 2's worst path is again coupling, on an
+840 um Metal5 net driven by a ``nand2_2`` (0.225 pF estimated, 0.267 pF
+extracted). Revision 1's worst misses are three ``nand2b_1`` drivers that
+global route leaves at 0.36 to 0.39 pF against their 0.30 pF limit (slew
+3.3 to 3.6 ns), which its estimate shows and only the first repair round
+buffers: a capacitance and slew repair after the last change in the global
+route stage would catch them, and is not in the flow yet. The global route
+stage's own ``repair_timing`` line reads better than its output database
+(-0.153 and -0.551 ns), because hold buffers, detailed placement and the
+antenna repair come after it.
 
 Not checked: the fast corner on its own, and the reference register that
 global route takes from the clock tree step's constraints, which the flow
