@@ -83,6 +83,7 @@ hold, fast                        +0.035 ns                   +0.034 ns
 slew                              6 pins over                 none over
 clock at slow, own report         2.727 ns, spread 0.445 ns   2.906 ns, spread 0.780 ns
 utilization, own report           49.51%                      52.23%
+idle power, own script            11.4%                       10.5%
 cell area, sign-off               807,216 um2                 807,421 um2
 power, sign-off                   24.48 mW                    24.87 mW
 statistics SRAM read data         15.0 to 15.7 fF, none       14.9 to 17.4 fF, none
@@ -110,7 +111,7 @@ Every other sign-off check passed on both revisions. Bank E3 and O1 read
 but within the limit.
 
 Not run: ``signoff run --release``, the extra DRC rules on these GDS files
-(drc-extra-1 ran on release 1.0's, and they take about four hours), and the
-idle power of revision 1. The own checks of revision 1 were run again by
-hand on the run's databases, because ``make signoff`` was still repeating
-them when this record was written.
+(drc-extra-1 ran on release 1.0's, and they take about four hours). The
+clock, design and SRAM reports and the hand-off SDC check of revision 1
+were also run by hand on the run's databases once its sign-off report
+existed; ``make signoff`` ran them too and exited with status 2.
