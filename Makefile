@@ -130,7 +130,7 @@ $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
 	$(call write_stamp, cat $(BUILD)/place.inputs flow/clock_tree.tcl flow/clock_balance.tcl flow/cts.tcl; $(call config_section,CLOCK TREE))
 
 $(BUILD)/route.inputs: $(BUILD)/cts.done FORCE
-	$(call write_stamp, cat $(BUILD)/cts.inputs flow/antenna.tcl; \
+	$(call write_stamp, cat $(BUILD)/cts.inputs flow/post_grt.tcl flow/antenna.tcl; \
 	  $(call config_section,ROUTING))
 
 $(BUILD)/cts.done: $(BUILD)/cts.inputs

@@ -104,5 +104,5 @@ export POST_CTS_TCL = flow/cts.tcl
 
 # A global route that ends congested stops the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
