@@ -30,7 +30,11 @@ route-13 floorplans, and their figures are those of global route's own end
 report. route-13 and rev2-5 are ``make signoff`` of commit bb800c2 from an
 empty build folder, with sign-off run on their databases afterwards
 (runs/route-13.rst). drc-extra-1 ran the kit's extra DRC rules on release
-1.0's GDS. The area column is sign-off's cell area.
+1.0's GDS. grt-1 ran global route on copies of place-7's clock-tree
+databases, and its figures are its hook's own. route-14 and rev2-6 are
+``make signoff`` of commit baf34f6 from an empty build folder, and their
+figures are sign-off's.
+The area column is sign-off's cell area.
 
 ===========  ==========  ========  ========  ========  ========  =====  =============  =======
 run          stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -73,6 +77,9 @@ drc-extra-1  DRC         n/a       n/a       n/a       n/a       0      n/a     
 rev2-5       final       -0.549    -1.87     +0.034    0         0      807,421        bb800c2
 route-13     final       +0.060    0.00      +0.035    0         0      807,216        bb800c2
 place-7      global rt.  -0.075    n/a       n/a       0         n/a    n/a            ed7afca
+grt-1        global rt.  -0.042    n/a       +0.030    0         n/a    n/a            baf34f6
+route-14     final       +0.196    0.00      +0.033    0         0      802,478        baf34f6
+rev2-6       final       +0.104    0.00      +0.031    0         0      802,397        baf34f6
 ===========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
