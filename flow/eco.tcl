@@ -55,10 +55,35 @@ foreach pin [get_pins -hierarchical */CLK] {
     lappend clock_pins $pin
   }
 }
+
+# A leaf buffer of the tree that drives such a pin is made one size stronger instead, up to
+# sg13g2_buf_16. flow/clock_balance.tcl makes the free-running trees' leaves sg13g2_buf_4, and in
+# rev2-6 one of them drove 255 fF at 0.415 ns of slew. The buffers beside its pins each added
+# 0.37 ns at slow, and the arrivals spread by 0.601 ns.
+set leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set resized_leaves {}
 foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1 && [string match clkbuf_* [get_full_name [$driver instance]]]} {
+    set leaf [get_cells -of_objects $driver]
+    set leaf_name [get_full_name $leaf]
+    if {[lsearch -exact $resized_leaves $leaf_name] >= 0} {
+      continue
+    }
+    set master [get_property $leaf ref_name]
+    if {[dict exists $leaf_sizes $master]} {
+      set stronger [dict get $leaf_sizes $master]
+      puts [format "ECO: clock pin %s, slew %.3f ns, leaf %s from %s to %s" [get_full_name $pin] \
+        $slew $leaf_name $master $stronger]
+      replace_cell $leaf $stronger
+      lappend resized_leaves $leaf_name
+      continue
+    }
+  }
   set inst [sta::sta_to_db_inst [$pin instance]]
   lassign [$inst getLocation] x y
-  puts [format "ECO: clock pin %s, slew %.3f ns, buffered" [get_full_name $pin] [get_property $pin slew_max]]
+  puts [format "ECO: clock pin %s, slew %.3f ns, buffered" [get_full_name $pin] $slew]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_pin_buffer -net_name clk_pin_net
