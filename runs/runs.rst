@@ -33,8 +33,10 @@ empty build folder, with sign-off run on their databases afterwards
 1.0's GDS. grt-1 ran global route on copies of place-7's clock-tree
 databases, and its figures are its hook's own. route-14 and rev2-6 are
 ``make signoff`` of commit baf34f6 from an empty build folder, and their
-figures are sign-off's.
-The area column is sign-off's cell area.
+figures are sign-off's. eco-6 ran the repair again, from the routed
+database on, on copies of their build folders (runs/eco-6.rst). Its row is
+revision 2's, with sign-off's figures. The area column is sign-off's cell
+area.
 
 ===========  ==========  ========  ========  ========  ========  =====  =============  =======
 run          stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -80,6 +82,7 @@ place-7      global rt.  -0.075    n/a       n/a       0         n/a    n/a     
 grt-1        global rt.  -0.042    n/a       +0.030    0         n/a    n/a            baf34f6
 route-14     final       +0.196    0.00      +0.033    0         0      802,478        baf34f6
 rev2-6       final       +0.104    0.00      +0.031    0         0      802,397        baf34f6
+eco-6        final       +0.116    0.00      +0.030    0         0      802,342        b4f060c
 ===========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
