@@ -50,5 +50,10 @@ hold, fast, sign-off                +0.031 ns           +0.030 ns
 power, sign-off                     25.03 mW            25.05 mW
 ==================================  ==================  ==================
 
+Every own check of revision 2 passed in this run. The hand-off SDC check
+matched sign-off in all six files, scan shift and the four-state reset
+passed, no SRAM output drove a buffer (statistics SRAMs 14.4 to 16.7 fF),
+utilization was 52.09% and idle power 11.6% of full load.
+
 This is a trial on copies, not a release build: release 1.1 must still come
 from one ``make signoff`` of a single commit from an empty build folder.
