@@ -409,8 +409,13 @@ misses setup with up to four ``sg13g2_buf_2`` cells at its clock pin, while
 its hold slack and the setup slack of the paths it launches still cover
 another buffer (0.1 ns allowed) and 0.05 ns of margin.
 In route-9 this moved six of the solver's product registers by two or three
-buffers each. No sizing step of the repair other than the re-balance
-changes a cell on a clock net.
+buffers each. A register or gate whose clock pin is over 0.17 ns of slew at
+slow gets an ``sg13g2_buf_4`` beside the pin, in every round. Where the pin
+hangs on a tree buffer smaller than ``sg13g2_buf_16``, such as a leaf of a
+free-running tree, which the tree step makes ``sg13g2_buf_4`` for power,
+that buffer is made one size stronger instead. A buffer beside each pin of
+such a leaf added 0.37 ns to those sinks (rev2-6). No other sizing step of
+the repair changes a cell on a clock net.
 
 SRAM clocks are not gated. Each SRAM wrapper holds ``A_REN`` and ``A_WEN`` low
 whenever ``A_MEN`` is low, never raises ``A_REN`` in a write cycle, forces
@@ -548,6 +553,14 @@ platform's correlated layer values, with the capacitance raised by the
 cut resistance of the kit's technology LEF, a tenth of which the platform
 assumed. Repair keeps 10% from the slew and capacitance limits, which
 routing's detours take up.
+
+Global routing ends with a second slew and capacitance repair and a second
+timing repair (flow/post_grt.tcl), each followed by detailed placement and
+an incremental route. The stock step's timing repair and its reroute leave
+weak drivers over their limits, and the repair rounds after detailed
+routing, where every unchanged cell is locked, could only place their
+buffers as far as 488 um away in the full channels between the banks
+(route-13, grt-1).
 
 RTL freeze
 ----------
