@@ -77,13 +77,13 @@ database with its extracted parasitics:
 =======  ===================  ===================  =========================
 corner   revision 1           revision 2           target
 =======  ===================  ===================  =========================
-slow     2.762 ns, 0.554 ns   2.649 ns, 0.569 ns   3.0 ns, 0.6 ns
-typical  1.842 ns, 0.418 ns   1.745 ns, 0.427 ns   3.0 ns, 0.6 ns
-fast     1.300 ns, 0.345 ns   1.217 ns, 0.329 ns   3.0 ns, 0.6 ns
+slow     2.771 ns, 0.542 ns   2.689 ns, 0.515 ns   3.0 ns, 0.6 ns
+typical  1.870 ns, 0.423 ns   1.746 ns, 0.357 ns   3.0 ns, 0.6 ns
+fast     1.336 ns, 0.351 ns   1.200 ns, 0.263 ns   3.0 ns, 0.6 ns
 =======  ===================  ===================  =========================
 
-Each cell gives the insertion delay and the spread (runs route-12 and
-rev2-4).
+Each cell gives the insertion delay and the spread (release 1.1, runs
+route-15 and rev2-7).
 
 - Port budgets count from the mean clock arrival at the block's registers.
   The chip balances the block's insertion delay, and only a port register's
@@ -165,8 +165,8 @@ Power
 -----
 
 From sign-off's power check, with the activity of the testbench's
-workload run, revision 1 draws 23.8 mW (route-12) and revision 2 25.7 mW
-(rev2-4). The project's own
+workload run, revision 1 draws 23.98 mW (route-15) and revision 2
+25.05 mW (rev2-7). The project's own
 script simulates the workload on the routed netlist and reads standard-cell
 power at the typical corner over a sustained window of 2,000 cycles with
 both streams moving, and over 2,000 idle cycles with both streams stalled
@@ -175,8 +175,8 @@ and the back end finished:
 ==========  ===================  ==========  =============
 revision    full load            idle        idle share
 ==========  ===================  ==========  =============
-1           31.26 mW             3.50 mW     11.2%
-2           33.78 mW             3.59 mW     10.6%
+1           31.51 mW             3.57 mW     11.3%
+2           32.79 mW             3.80 mW     11.6%
 ==========  ===================  ==========  =============
 
 The SRAMs add 0.15 mW at full load. The target for the idle share is 15%.
@@ -217,9 +217,9 @@ layer and rectangle, and its supply pins must be on TopMetal1 alone. Both
 netlists are read back and linked, and every cell and connection must match
 the database. Each timing model is compared with flat timing of the routed
 database at its corner: setup and hold at every input within 20 ps, and
-clock-to-output at every output within 20 ps or 2%. On route-12 and
-rev2-4 the largest difference was 6.1 ps; all 500 port timings passed at
-every corner.
+clock-to-output at every output within 20 ps or 2%. On route-15 and
+rev2-7 the largest difference was 6.3 ps (``scan_out[2]``); all 500 port
+timings passed at every corner.
 
 Scan shift needs no model of its own, since the case analysis on
 ``scan_en`` changes no port arc and a model holds no clock period. The
@@ -235,8 +235,8 @@ on TopMetal2, so the kit's density rules (for example M1.j, a global
 Metal1 density of at least 35%) are the chip's, to be checked after the
 chip's own fill. Sign-off checks the kit's main DRC rules. The kit's extra
 rules take hours on this die and run on their own in ``make drc-extra``.
-On the release 1.0 layouts of both revisions they found no marker (run
-drc-extra-1). Their rules for fill, pads and the seal ring found no such
+On the release 1.0 layouts (run drc-extra-1) and on the release 1.1
+layouts (run drc-extra-2) of both revisions they found no marker. Their rules for fill, pads and the seal ring found no such
 shapes in the block and must be run on the chip's GDS. The SRAMs are the
 kit's macros and were not checked inside.
 
@@ -269,12 +269,12 @@ by 19.5 ps on route-12's functional setup at fast.
 ============  ========  ======================================================
 revision      corner    reference pin
 ============  ========  ======================================================
-1 (route-12)  slow      ``u_outlier.centre_column[59]$_SDFFCE_PN0P_/CLK``
-1 (route-12)  typical   ``u_params.channel_b_odd[34]$_DFF_P_/CLK``
-1 (route-12)  fast      ``u_solver.next_col[2]$_SDFFE_PP0P_/CLK``
-2 (rev2-4)    slow      ``u_stats.entry_n[6]$_SDFFCE_PP0P_/CLK``
-2 (rev2-4)    typical   ``u_correct.u_output.skid_data[6]$_SDFFE_PP0P_/CLK``
-2 (rev2-4)    fast      ``u_params.gen_channel[4].capture[7]$_DFF_P_/CLK``
+1 (route-15)  slow      ``u_params.gen_channel[5].data[5]$_DFF_P_/CLK``
+1 (route-15)  typical   ``u_solver.product[21]$_DFFE_PP_/CLK``
+1 (route-15)  fast      ``u_correct.input_last_y[3]$_DFFE_PP_/CLK``
+2 (rev2-7)    slow      ``u_solver.fit_word[24]$_SDFFCE_PP0P_/CLK``
+2 (rev2-7)    typical   ``u_control.min_count[5]$_SDFFE_PP0P_/CLK``
+2 (rev2-7)    fast      ``u_params.gen_channel[6].data[24]$_DFF_P_/CLK``
 ============  ========  ======================================================
 
 Both modes use the same pin at a corner. A new routed database will
@@ -286,25 +286,25 @@ sign-off's figures for the same mode and corner in the sign-off report
 (``SIGNOFF_REPORT``, by default the revision's own). A difference over
 5 ps fails, and so does any warning while the views are read, a missing
 file or a missing figure. ``make signoff-revision`` runs it after the
-sign-off command. On the release 1.0 databases every file matched
-sign-off to 1 ps or better (slack in ns):
+sign-off command. On the release 1.1 databases (route-15 and rev2-7)
+every file matched sign-off to 1 ps or better (slack in ns):
 
 ========  =====  =======  ===========  ===========  ===========  ===========
 revision  mode   corner   setup,       setup,       hold,        hold,
                           sign-off     hand-off     sign-off     hand-off
 ========  =====  =======  ===========  ===========  ===========  ===========
-1         func   slow     0.284566     0.284566     0.061666     0.061666
-1         func   typ      1.639811     1.639811     0.053265     0.053265
-1         func   fast     2.200288     2.200288     0.034359     0.034359
-1         shift  slow     25.706727    25.706728    0.252434     0.252434
-1         shift  typ      27.337059    27.337060    0.156498     0.156498
-1         shift  fast     28.228044    28.228045    0.045751     0.045751
-2         func   slow     0.139999     0.139999     0.032250     0.032250
-2         func   typ      1.639101     1.639101     0.045394     0.045394
-2         func   fast     2.261824     2.261824     0.031181     0.031181
-2         shift  slow     25.166880    25.166881    0.149616     0.149616
-2         shift  typ      26.957469    26.957470    0.089104     0.089104
-2         shift  fast     27.982686    27.982687    0.035468     0.035468
+1         func   slow     0.195565     0.195565     0.051990     0.051990
+1         func   typ      1.663762     1.663763     0.050287     0.050287
+1         func   fast     2.273516     2.273516     0.032755     0.032755
+1         shift  slow     25.248172    25.248172    0.226627     0.226627
+1         shift  typ      27.101738    27.101739    0.120464     0.120464
+1         shift  fast     28.100898    28.100898    0.047739     0.047739
+2         func   slow     0.115564     0.115564     0.034478     0.034478
+2         func   typ      1.491773     1.491773     0.066334     0.066334
+2         func   fast     2.245591     2.245591     0.030482     0.030482
+2         shift  slow     25.102308    25.102308    0.230704     0.230704
+2         shift  typ      26.852380    26.852381    0.118720     0.118720
+2         shift  fast     27.855767    27.855768    0.064871     0.064871
 ========  =====  =======  ===========  ===========  ===========  ===========
 
 The check was seen to fail on a bad input. With the ``-max`` input delay
@@ -331,7 +331,7 @@ cut, the 100 um statistics channels and a placement density of 0.55 (see
 the deflicker unit specification, Second revision).
 
 ``make pin-compare`` compares the pins of the two routed databases. On
-route-12 and rev2-4 it printed::
+route-15 and rev2-7 it printed::
 
     reference  build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1481760
     revised    build/deflicker_r2/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1406160

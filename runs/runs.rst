@@ -35,8 +35,11 @@ databases, and its figures are its hook's own. route-14 and rev2-6 are
 ``make signoff`` of commit baf34f6 from an empty build folder, and their
 figures are sign-off's. eco-6 ran the repair again, from the routed
 database on, on copies of their build folders (runs/eco-6.rst). Its row is
-revision 2's, with sign-off's figures. The area column is sign-off's cell
-area.
+revision 2's, with sign-off's figures. route-15 and rev2-7 are the
+``make signoff`` of commit fce37f0 from an empty build folder that release
+1.1 comes from, and their figures are sign-off's. drc-extra-2 ran the kit's
+extra DRC rules on GDS that equals release 1.1's object for object
+(runs/drc-extra-2.rst). The area column is sign-off's cell area.
 
 ===========  ==========  ========  ========  ========  ========  =====  =============  =======
 run          stage       WNS ns    TNS ns    hold ns   overflow  DRC    std cell um2   commit
@@ -83,6 +86,9 @@ grt-1        global rt.  -0.042    n/a       +0.030    0         n/a    n/a     
 route-14     final       +0.196    0.00      +0.033    0         0      802,478        baf34f6
 rev2-6       final       +0.104    0.00      +0.031    0         0      802,397        baf34f6
 eco-6        final       +0.116    0.00      +0.030    0         0      802,342        b4f060c
+route-15     final       +0.196    0.00      +0.033    0         0      802,478        fce37f0
+rev2-7       final       +0.116    0.00      +0.030    0         0      802,342        fce37f0
+drc-extra-2  DRC         n/a       n/a       n/a       n/a       0      n/a            fce37f0
 ===========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and
