@@ -62,7 +62,7 @@ setup from A_DOUT, S0 to S3       +1.116, +0.849, +1.210,     +1.545, +0.568, +1
 hold at SRAM inputs, fast         +0.033 ns                   +0.030 ns
 hand-off SDC check                pass (6 files, under 1 ps)  pass (6 files, under 1 ps)
 scan shift, four-state reset      pass                        pass
-pin comparison                    pass (revision 2 against 1)
+pin comparison                    pass, revision 2 against 1
 ================================  ==========================  ==========================
 
 The hand-off SDC check on revision 1 printed, for example::
