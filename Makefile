@@ -197,9 +197,16 @@ $(BUILD)/final.done: $(BUILD)/recheck.done
 
 # SCAN SHIFT
 
+# The scan-inserted netlist, or the one given as SCAN_SHIFT_NETLIST. make signoff shifts each
+# revision's final netlist, as make views writes it.
 .PHONY: scan-shift four-state
-scan-shift: $(BUILD)/scan.done
-	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST)
+SCAN_SHIFT_NETLIST ?= $(SCAN_NETLIST)
+SCAN_SHIFT_REPORT := $(BUILD)/scan_shift/report.txt
+
+scan-shift: $(if $(filter $(SCAN_NETLIST),$(SCAN_SHIFT_NETLIST)),$(BUILD)/scan.done)
+	mkdir -p $(dir $(SCAN_SHIFT_REPORT))
+	python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_NETLIST) --work $(BUILD)/scan_shift \
+	  >$(SCAN_SHIFT_REPORT) 2>&1; status=$$?; cat $(SCAN_SHIFT_REPORT); exit $$status
 
 # FOUR-STATE RESET
 
@@ -255,12 +262,13 @@ views: $(BUILD)/final.done
 	ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS) \
 	  openroad -exit -no_init scripts/write_views.tcl
 
-# The timing models are written for the functional mode alone. Scan shift gives the same arcs to
-# within 0.1 ps: the case analysis on scan_en leaves both data inputs of each scan flip-flop timed,
-# and a model holds no clock period.
-	for corner in slow typ fast; do \
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CORNER=$$corner MODE=func \
-	    OUT=$(VIEWS) openroad -exit -no_init scripts/write_views.tcl || exit 1; \
+# A timing model for each mode and corner. Only the scan shift models hold arcs of scan_en, which
+# func holds at 0.
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CORNER=$$corner MODE=$$mode \
+	      OUT=$(VIEWS) openroad -exit -no_init scripts/write_views.tcl || exit 1; \
+	  done; \
 	done
 
 # Each view is checked against the routed database: the abstract's pins and layers, both
@@ -270,10 +278,12 @@ views: $(BUILD)/final.done
 	  openroad -exit -no_init scripts/check_views.tcl
 	CHECK=netlist SUPPLY=1 NETLIST=$(VIEWS)/$(DESIGN)_power.v ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) \
 	  openroad -exit -no_init scripts/check_views.tcl
-	for corner in slow typ fast; do \
-	  CHECK=flat ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CORNER=$$corner MODE=func \
-	    VIEWS=$(VIEWS) openroad -exit -no_init scripts/check_views.tcl || exit 1; \
-	  CHECK=model CORNER=$$corner MODE=func VIEWS=$(VIEWS) sta -no_init -exit scripts/check_views.tcl || exit 1; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    CHECK=flat ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CORNER=$$corner MODE=$$mode \
+	      VIEWS=$(VIEWS) openroad -exit -no_init scripts/check_views.tcl || exit 1; \
+	    CHECK=model CORNER=$$corner MODE=$$mode VIEWS=$(VIEWS) sta -no_init -exit scripts/check_views.tcl || exit 1; \
+	  done; \
 	done
 
 # The hand-off constraints are the flow's own, resolved by the sign-off helper as sign-off reads
@@ -310,7 +320,7 @@ signoff-revision: views
 	status=0; \
 	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
-	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(VIEWS)/$(DESIGN).v || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(VIEWS) || status=1; \
 	$(MAKE) design-report SPEF_DIR=$(VIEWS) || status=1; \

@@ -17,9 +17,10 @@ set_timing_derate -late -net_delay 1.05
 
 # SCAN ENABLE
 
-# The sign-off modes hold scan_en. The flow leaves it free so that shift paths get hold repair.
-if {[info exists scan_enable]} {
-  set_case_analysis $scan_enable [get_ports scan_en]
+# func holds scan_en at 0. Scan shift leaves it free and times it with that mode's 10 ns outside.
+# The flow's own copy leaves it free too, so that repair sees the shift paths' hold.
+if {[info exists scan_enable] && !$scan_enable} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -79,9 +80,9 @@ if {$shift_mode} {
   set_input_delay {*}$outside -max 4.5 [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 
-  # scan_en only moves in scan shift, where the 40 ns mode times it. The flow's
-  # own copy, with scan_en free, gives it no outside delay so that repair does not
-  # chase a functional budget that the sign-off modes remove by case analysis.
+  # scan_en only moves in scan shift, and func holds it at 0. The flow's own copy,
+  # with scan_en free, gives it no outside delay so that repair does not chase a
+  # functional budget that scan_en never has to meet.
   set scan_en_delay [expr {[info exists scan_enable] ? 4.5 : 0.0}]
   set_input_delay {*}$outside -max $scan_en_delay [get_ports scan_en]
   set_input_delay {*}$outside -min 0.0 [get_ports scan_en]

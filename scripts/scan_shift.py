@@ -110,11 +110,11 @@ def break_netlist(text, flops, gates, chains, kind):
     edits = []
     if kind == "flop":
         target = flops[chain[middle]]
-        edits.append((target, r"\.SCE\(scan_en\)", ".SCE(1'b0)"))
+        edits.append((target, r"\.SCE\([^)]*\)", ".SCE(1'b0)"))
         description = f"flop {chain[middle]} on chain 3 has SCE tied low"
     elif kind == "gate":
         name = sorted(gates)[0]
-        edits.append((gates[name], r"\.SCE\(scan_en\)", ".SCE(1'b0)"))
+        edits.append((gates[name], r"\.SCE\([^)]*\)", ".SCE(1'b0)"))
         description = f"clock gate {name} has SCE tied low"
     else:
         first, second = flops[chain[middle]], flops[chain[middle + 1]]
@@ -156,7 +156,7 @@ def measure(samples, chain):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the scan-inserted netlist")
+    parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of a netlist")
     parser.add_argument("--netlist", type=Path, default=ROOT / "build/deflicker/deflicker_scan.v")
     parser.add_argument("--work", type=Path, default=ROOT / "build/scan_shift")
     parser.add_argument("--break", dest="defect", choices=["flop", "gate", "swap"],
