@@ -133,8 +133,10 @@ Streams and configuration
   Without a correction stream, the analysis stream stalls within about three
   frames.
 - For 2K frames the reset value of START_MARGIN (4,096 cycles) gives each
-  later field several block rows of lead. Smaller frames may need a smaller
-  margin so that the smoother never waits for the correction.
+  later field a lead of about that many cycles (two lines) over its
+  correction frame. A correction stream that runs further ahead waits between
+  frames. Smaller frames may need a smaller margin so that the smoother never
+  waits for the correction.
 - ``cout_tready`` and ``rsp_ready`` drive only the load enables of their
   output register and its skid entry.
 - Every configuration packet gets exactly one response packet. Analysis

@@ -126,8 +126,8 @@ in the order of the words.
 - Write: data word ``i`` goes to address ``a + i`` when it is accepted. If
   ``cfg_last`` comes on data word ``i < N - 1`` (or on the header of a write
   with ``N > 0``), the words received are written and the status is LENGTH.
-  If word ``N - 1`` lacks ``cfg_last``, the following words up to
-  ``cfg_last`` are discarded and the status is LENGTH.
+  If word ``N - 1`` (the header, when ``N = 0``) lacks ``cfg_last``, the
+  following words up to ``cfg_last`` are discarded and the status is LENGTH.
 - Read: the header carries ``cfg_last``. If it does not, the words up to
   ``cfg_last`` are discarded and the status is LENGTH, and the ``N`` data
   words are still returned.
@@ -156,7 +156,9 @@ addr     name                mode  reset        content
 0x09     START_MARGIN        RW    4096         [15:0] cycles, see the specification
 0x10     STATUS              RO    0            [7:0] analysis frames completed,
                                                 [15:8] fields complete,
-                                                [23:16] correction frames completed,
+                                                [23:16] correction frames completed
+                                                (counts since reset, modulo 256, which
+                                                counter clears leave unchanged),
                                                 [24] analysis frame in progress,
                                                 [25] correction frame in progress
 0x11     ANA_FRAMES          RC    0            analysis frames completed
@@ -170,7 +172,9 @@ addr     name                mode  reset        content
 =======  ==================  ====  ===========  ===========================================
 
 RO registers ignore writes and report ADDRESS. RC registers are 32-bit
-counters that wrap, and any write clears them. Legal values:
+counters that wrap, and any write clears them. A correction frame is
+completed, in STATUS and COR_FRAMES, when its last beat is taken from the
+correction input buffer. Legal values:
 
 - FRAME_SIZE: ``W`` a multiple of 32 from 64 to 2048, ``H`` from 32 to 1556.
 - ALPHA: 0 to 256.
@@ -182,14 +186,18 @@ Requests that meet
 ------------------
 
 - A word counts as accepted when the control unit takes it from its input
-  buffer, normally one edge after the port transfer. A write takes effect
-  on the following edge.
+  buffer, normally one edge after the port transfer, and a write changes its
+  register on that edge.
 - Faults in one word are reported in this order: a read header without
   ``cfg_last`` gives LENGTH, and a word's own ADDRESS or VALUE fault comes
   before a LENGTH fault on the same word. A write to a counter returns OK.
 - The response is sent only after the packet's ``cfg_last`` has been taken.
 - A configuration write while a frame is in progress changes the register at
-  once, and the frame in progress keeps the values it took at its start.
+  once, and the frame in progress keeps the values it took at its start. An
+  analysis frame takes every write accepted up to and including the edge on
+  which its start beat leaves the analysis input buffer, normally one edge
+  after the beat's port transfer. A word transferred no later than the start
+  beat is then taken by that frame.
 - A counter read while the counter counts returns the value held in the cycle
   the response word is loaded; an event in that cycle appears in the next
   read.

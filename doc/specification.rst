@@ -76,9 +76,9 @@ markers.
   is in progress. A beat accepted between frames with ``tuser`` low is
   discarded and counted as a framing error.
 - A frame ends with its ``W x H``-th beat.
-- A beat inside a frame whose ``tuser`` is high, or whose ``tlast`` differs
-  from ``x = W - 1``, is processed as a normal pixel and counted as a framing
-  error.
+- A beat of a frame after its first whose ``tuser`` is high, or any beat of
+  a frame whose ``tlast`` differs from ``x = W - 1``, is processed as a normal
+  pixel and counted as one framing error.
 
 The correction stream passes ``tuser`` and ``tlast`` to ``cout_tuser`` and
 ``cout_tlast`` unchanged. A discarded correction beat produces no output
@@ -112,9 +112,11 @@ REJECT_THRESHOLD taken at the frame start. A rejected sample adds nothing to
 the statistics and increments the REJECTED counter.
 
 Field ``k - 1`` row ``p`` is normally written long before analysis frame
-``k`` reaches row ``p``. If it is not, the unit holds ``ana_tready`` low
-before the first beat of that row until it is. Rejection therefore never
-depends on stalls or on the timing of the back end.
+``k`` reaches row ``p``. If it is not, the row's first beat waits in the
+analysis input buffer until it is, and ``ana_tready`` falls once the buffer
+is full. Rejection therefore never depends on stalls or on the timing of the
+back end. A frame whose start beat waits in that buffer takes the writes
+accepted during the wait.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -149,10 +151,10 @@ word        bits
 ==========  ===========================================================
 
 The unit holds a buffer until the solver releases it. If block row
-``p + 2`` is about to start in a buffer the solver has not released,
-``ana_tready`` stays low until it is released. With full-size block rows this
-never happens (see the solver's budget below). A last block row of fewer than
-4 lines can make the next frame's first row wait.
+``p + 2`` is about to start in a buffer the solver has not released, the
+row's first beat waits in the input buffer until it is released. With
+full-size block rows this never happens (see the solver's budget below). A
+last block row of fewer than 4 lines can make the next frame's first row wait.
 
 Solver
 ------
@@ -200,7 +202,7 @@ in ``c`` (grain in the current frame) leaves it unbiased, but noise in ``r``
 of variance ``s_n^2`` over a block texture of variance ``s_t^2`` raises the
 expected gain by the factor ``1 + s_n^2 / s_t^2``. MIN_CONTRAST bounds that
 factor: with grain of one LSB r.m.s. and the reset value of 16 LSB^2, the bias is
-at most 1/16 (6%). The gain range is a second guard. A flat block with one
+at most 1/15 (7%). The gain range is a second guard. A flat block with one
 LSB of grain around code 64 (``Sxx / n^2`` about 1) is sparse at the reset
 values.
 
@@ -211,7 +213,7 @@ The solver finishes each block within 128 cycles at every legal
 ``MUL_WIDTH`` (8 to 32). A full block row gives 1,024 cycles per block, and a
 last block row of ``h`` lines gives the row before it ``32 h`` cycles per
 block. So ``h >= 4`` never delays the analysis stream, and a smaller ``h``
-holds ``ana_tready`` low after the next frame's first row until the buffer is
+holds ``ana_tready`` low before the next frame's first row until the buffer is
 released. The solver's multiplier is ``MUL_WIDTH`` bits square and computes
 the wide products in ``MUL_WIDTH``-bit slices; its divider is radix 2. The
 multiplier has three register stages: the operands, two partial products
@@ -313,9 +315,10 @@ the start of its parameter fetch, which takes the geometry recorded with
 field ``k``; the fetch for frame ``k + 1`` may start while the last pixels of
 frame ``k`` are still being corrected. Between frames
 ``cin_tready`` is low until that field is complete and the parameters of the
-first line are fetched; after the first field following reset, the unit
-waits another START_MARGIN cycles, so that later fields are complete well
-before their frames begin.
+first line are fetched. After the first field following reset, the unit also
+waits until the cycles since that field was complete reach START_MARGIN as
+it stands, so a write during the wait acts at once. The margin lets later
+fields be complete well before their frames begin.
 
 Interpolation
 ~~~~~~~~~~~~~
