@@ -82,8 +82,8 @@ typical  1.870 ns, 0.423 ns   1.746 ns, 0.357 ns   3.0 ns, 0.6 ns
 fast     1.336 ns, 0.351 ns   1.200 ns, 0.263 ns   3.0 ns, 0.6 ns
 =======  ===================  ===================  =========================
 
-Each cell gives the insertion delay and the spread (release 1.1, runs
-route-15 and rev2-7).
+Each cell gives the insertion delay and the spread (release 1.2, runs
+route-16 and rev2-8).
 
 - Port budgets count from the mean clock arrival at the block's registers.
   The chip balances the block's insertion delay, and only a port register's
@@ -112,7 +112,8 @@ ports                                             direction  outside
 ================================================  =========  =======
 
 Inputs are timed from an ``sg13g2_buf_4`` driver, outputs into 20 fF. In
-scan shift (40 ns) every port has 10 ns outside.
+scan shift (40 ns) every port has 10 ns outside. Only scan shift times
+``scan_en``, which the functional mode holds at 0.
 
 Reset
 -----
@@ -160,15 +161,15 @@ chain    length  chain    length
 
 The SRAMs are disabled while ``scan_en`` is high and their BIST ports are
 tied off. Each clock gate is transparent while ``scan_en`` is high. The
-project's scan shift simulation shifts every chain through on the
-scan-inserted netlist.
+project's scan shift simulation shifts every chain through on each
+revision's final netlist (``deflicker.v`` of the views).
 
 Power
 -----
 
 From sign-off's power check, with the activity of the testbench's
-workload run, revision 1 draws 23.98 mW (route-15) and revision 2
-25.05 mW (rev2-7). The project's own
+workload run, revision 1 draws 23.98 mW (route-16) and revision 2
+25.05 mW (rev2-8). The project's own
 script simulates the workload on the routed netlist and reads standard-cell
 power at the typical corner over a sustained window of 2,000 cycles with
 both streams moving, and over 2,000 idle cycles with both streams stalled
@@ -202,9 +203,9 @@ file                            content
 ``deflicker_slow.spef``         parasitics, kit's rules times 1.12
 ``deflicker_typ.spef``          parasitics, kit's nominal rules
 ``deflicker_fast.spef``         parasitics, kit's rules times 0.88
-``deflicker_func_slow.lib``     timing model, functional mode, slow corner
-``deflicker_func_typ.lib``      timing model, functional mode, typical corner
-``deflicker_func_fast.lib``     timing model, functional mode, fast corner
+``deflicker_func_slow.lib``     timing model, functional mode, slow corner,
+                                and likewise for ``func`` and ``shift`` at
+                                ``slow``, ``typ`` and ``fast``
 ``deflicker_func_slow.sdc``     constraints, functional mode, slow corner,
                                 and likewise for ``func`` and ``shift`` at
                                 ``slow``, ``typ`` and ``fast``
@@ -218,14 +219,15 @@ mismatch. The abstract's pins must equal the database's pins in name, use,
 layer and rectangle, and its supply pins must be on TopMetal1 alone. Both
 netlists are read back and linked, and every cell and connection must match
 the database. Each timing model is compared with flat timing of the routed
-database at its corner: setup and hold at every input within 20 ps, and
-clock-to-output at every output within 20 ps or 2%. On route-15 and
-rev2-7 the largest difference was 6.3 ps (``scan_out[2]``); all 500 port
-timings passed at every corner.
+database at its corner and mode: setup and hold at every input within
+20 ps, and clock-to-output at every output within 20 ps or 2%. On route-16
+and rev2-8 the largest difference was 6.3 ps (``scan_out[2]``), and every
+port timing passed at every corner: 500 in each functional model and 504 in
+each scan shift model, whose four more are the setup and hold of
+``scan_en``. At slow, ``scan_en`` must be set up 2.80 ns before the rising
+edge of ``clk`` at the block's pin and held 1.31 ns after it (route-16).
 
-Scan shift needs no model of its own, since the case analysis on
-``scan_en`` changes no port arc and a model holds no clock period. The
-models leave out the constraints' 5% timing derates, which the chip's own
+The models leave out the constraints' 5% timing derates, which the chip's own
 on-chip variation must cover; on route-12 the derates move port timing by
 up to 0.28 ns at slow.
 
@@ -238,8 +240,11 @@ Metal1 density of at least 35%) are the chip's, to be checked after the
 chip's own fill. Sign-off checks the kit's main DRC rules. The kit's extra
 rules take hours on this die and run on their own in ``make drc-extra``.
 On the release 1.0 layouts (run drc-extra-1) and on the release 1.1
-layouts (run drc-extra-2) of both revisions they found no marker. Their rules for fill, pads and the seal ring found no such
-shapes in the block and must be run on the chip's GDS. The SRAMs are the
+layouts (run drc-extra-2) of both revisions they found no marker. They
+were not run on release 1.2's GDS, whose layouts repeat release 1.1's
+figures exactly but were not compared with its GDS. Their rules for fill,
+pads and the seal ring found no such shapes in the block and must be run
+on the chip's GDS. The SRAMs are the
 kit's macros and were not checked inside.
 
 Hand-off constraints
@@ -248,9 +253,10 @@ Hand-off constraints
 The hand-off SDC files are plain SDC, which OpenSTA reads with nothing but
 the Liberty files, ``deflicker.v`` and the SPEF of the same corner. Each
 holds the clock with its uncertainty and ``set_propagated_clock``, the 5%
-derates, the case analysis on ``scan_en``, the driving cell and load of
-every port, and every port budget as a ``set_input_delay`` or
-``set_output_delay`` with ``-reference_pin`` on one register clock pin.
+derates, the driving cell and load of every port, and every port budget as
+a ``set_input_delay`` or ``set_output_delay`` with ``-reference_pin`` on
+one register clock pin. The functional mode's files also hold the case
+analysis that ties ``scan_en`` to 0.
 
 ``scripts/write_handoff_sdc.tcl`` reads the flow's own constraints of the
 mode as sign-off reads them: on the routed database with the corner's
@@ -271,12 +277,12 @@ by 19.5 ps on route-12's functional setup at fast.
 ============  ========  ======================================================
 revision      corner    reference pin
 ============  ========  ======================================================
-1 (route-15)  slow      ``u_params.gen_channel[5].data[5]$_DFF_P_/CLK``
-1 (route-15)  typical   ``u_solver.product[21]$_DFFE_PP_/CLK``
-1 (route-15)  fast      ``u_correct.input_last_y[3]$_DFFE_PP_/CLK``
-2 (rev2-7)    slow      ``u_solver.fit_word[24]$_SDFFCE_PP0P_/CLK``
-2 (rev2-7)    typical   ``u_control.min_count[5]$_SDFFE_PP0P_/CLK``
-2 (rev2-7)    fast      ``u_params.gen_channel[6].data[24]$_DFF_P_/CLK``
+1 (route-16)  slow      ``u_params.gen_channel[5].data[5]$_DFF_P_/CLK``
+1 (route-16)  typical   ``u_solver.product[21]$_DFFE_PP_/CLK``
+1 (route-16)  fast      ``u_correct.input_last_y[3]$_DFFE_PP_/CLK``
+2 (rev2-8)    slow      ``u_solver.fit_word[24]$_SDFFCE_PP0P_/CLK``
+2 (rev2-8)    typical   ``u_control.min_count[5]$_SDFFE_PP0P_/CLK``
+2 (rev2-8)    fast      ``u_params.gen_channel[6].data[24]$_DFF_P_/CLK``
 ============  ========  ======================================================
 
 Both modes use the same pin at a corner. A new routed database will
@@ -288,7 +294,7 @@ sign-off's figures for the same mode and corner in the sign-off report
 (``SIGNOFF_REPORT``, by default the revision's own). A difference over
 5 ps fails, and so does any warning while the views are read, a missing
 file or a missing figure. ``make signoff-revision`` runs it after the
-sign-off command. On the release 1.1 databases (route-15 and rev2-7)
+sign-off command. On the release 1.2 databases (route-16 and rev2-8)
 every file matched sign-off to 1 ps or better (slack in ns):
 
 ========  =====  =======  ===========  ===========  ===========  ===========
@@ -298,15 +304,15 @@ revision  mode   corner   setup,       setup,       hold,        hold,
 1         func   slow     0.195565     0.195565     0.051990     0.051990
 1         func   typ      1.663762     1.663763     0.050287     0.050287
 1         func   fast     2.273516     2.273516     0.032755     0.032755
-1         shift  slow     25.248172    25.248172    0.226627     0.226627
-1         shift  typ      27.101738    27.101739    0.120464     0.120464
-1         shift  fast     28.100898    28.100898    0.047739     0.047739
+1         shift  slow     24.130381    24.130382    0.051968     0.051968
+1         shift  typ      26.231593    26.231594    0.050242     0.050242
+1         shift  fast     27.505418    27.505419    0.032755     0.032755
 2         func   slow     0.115564     0.115564     0.034478     0.034478
 2         func   typ      1.491773     1.491773     0.066334     0.066334
 2         func   fast     2.245591     2.245591     0.030482     0.030482
-2         shift  slow     25.102308    25.102308    0.230704     0.230704
-2         shift  typ      26.852380    26.852381    0.118720     0.118720
-2         shift  fast     27.855767    27.855768    0.064871     0.064871
+2         shift  slow     22.500457    22.500457    0.034449     0.034449
+2         shift  typ      25.398371    25.398372    0.066292     0.066292
+2         shift  fast     27.056599    27.056600    0.030482     0.030482
 ========  =====  =======  ===========  ===========  ===========  ===========
 
 The check was seen to fail on a bad input. With the ``-max`` input delay
@@ -333,7 +339,7 @@ cut, the 100 um statistics channels and a placement density of 0.55 (see
 the deflicker unit specification, Second revision).
 
 ``make pin-compare`` compares the pins of the two routed databases. On
-route-15 and rev2-7 it printed::
+route-16 and rev2-8 it printed::
 
     reference  build/deflicker/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1481760
     revised    build/deflicker_r2/results/ihp-sg13g2/deflicker/base/6_final.odb  die 0 0 2936640 1406160

@@ -89,6 +89,8 @@ eco-6        final       +0.116    0.00      +0.030    0         0      802,342 
 route-15     final       +0.196    0.00      +0.033    0         0      802,478        fce37f0
 rev2-7       final       +0.116    0.00      +0.030    0         0      802,342        fce37f0
 drc-extra-2  DRC         n/a       n/a       n/a       n/a       0      n/a            fce37f0
+route-16     final       +0.196    0.00      +0.033    0         0      802,478        b3bb450
+rev2-8       final       +0.116    0.00      +0.030    0         0      802,342        b3bb450
 ===========  ==========  ========  ========  ========  ========  =====  =============  =======
 
 The flow scripts were still being written during place-1 to place-3, and

@@ -15,7 +15,7 @@ deflicker,period_ns,8.333
 deflicker,power_mw,23.9796
 deflicker,setup_slack_ns,0.195565
 deflicker,synth_cells,44850
-deflicker,timed_endpoints,23683
+deflicker,timed_endpoints,30539
 deflicker,wire_length_um,2.82612e+06
 deflicker_r2,bench_ana_pixels_per_kcycle,1000
 deflicker_r2,bench_correction_latency_cycles,6
@@ -33,5 +33,5 @@ deflicker_r2,period_ns,8.333
 deflicker_r2,power_mw,25.0514
 deflicker_r2,setup_slack_ns,0.115564
 deflicker_r2,synth_cells,44850
-deflicker_r2,timed_endpoints,23683
+deflicker_r2,timed_endpoints,30539
 deflicker_r2,wire_length_um,2.85546e+06
