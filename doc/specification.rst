@@ -213,7 +213,7 @@ The solver finishes each block within 128 cycles at every legal
 ``MUL_WIDTH`` (8 to 32). A full block row gives 1,024 cycles per block, and a
 last block row of ``h`` lines gives the row before it ``32 h`` cycles per
 block. So ``h >= 4`` never delays the analysis stream, and a smaller ``h``
-holds ``ana_tready`` low before the next frame's first row until the buffer is
+makes the next frame's first beat wait in the input buffer until the buffer is
 released. The solver's multiplier is ``MUL_WIDTH`` bits square and computes
 the wide products in ``MUL_WIDTH``-bit slices; its divider is radix 2. The
 multiplier has three register stages: the operands, two partial products
