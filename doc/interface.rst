@@ -11,38 +11,38 @@ All ports are synchronous to the rising edge of ``clk``. Every data and
 valid input goes straight into a register, every output comes from a
 register, and every valid/ready pair has a two-entry buffer.
 
-===================  =====  ===  ===================================================
-port                 dir    bits description
-===================  =====  ===  ===================================================
-``clk``              in     1    clock, 120 MHz (25 MHz in scan shift)
-``rst_n``            in     1    synchronous reset, active low, at least 2 cycles
-``ana_tdata``        in     32   analysis beat, see below
+===================  =====  ====  ===================================================
+port                 dir    bits  description
+===================  =====  ====  ===================================================
+``clk``              in     1     clock, 120 MHz (25 MHz in scan shift)
+``rst_n``            in     1     synchronous reset, active low, at least 2 cycles
+``ana_tdata``        in     32    analysis beat, see below
 ``ana_tvalid``       in     1
 ``ana_tready``       out    1
-``ana_tlast``        in     1    last beat of a line
-``ana_tuser``        in     1    first beat of a frame
-``cin_tdata``        in     32   correction beat, see below
+``ana_tlast``        in     1     last beat of a line
+``ana_tuser``        in     1     first beat of a frame
+``cin_tdata``        in     32    correction beat, see below
 ``cin_tvalid``       in     1
 ``cin_tready``       out    1
-``cin_tlast``        in     1    last beat of a line
-``cin_tuser``        in     1    first beat of a frame
-``cout_tdata``       out    32   corrected beat
+``cin_tlast``        in     1     last beat of a line
+``cin_tuser``        in     1     first beat of a frame
+``cout_tdata``       out    32    corrected beat
 ``cout_tvalid``      out    1
 ``cout_tready``      in     1
-``cout_tlast``       out    1    ``cin_tlast`` of the same beat
-``cout_tuser``       out    1    ``cin_tuser`` of the same beat
-``cfg_data``         in     32   configuration word
+``cout_tlast``       out    1     ``cin_tlast`` of the same beat
+``cout_tuser``       out    1     ``cin_tuser`` of the same beat
+``cfg_data``         in     32    configuration word
 ``cfg_valid``        in     1
 ``cfg_ready``        out    1
-``cfg_last``         in     1    last word of a packet
-``rsp_data``         out    32   response word
+``cfg_last``         in     1     last word of a packet
+``rsp_data``         out    32    response word
 ``rsp_valid``        out    1
 ``rsp_ready``        in     1
-``rsp_last``         out    1    last word of a response
-``scan_en``          in     1    scan shift enable, 0 in functional mode
-``scan_in``          in     8    scan chain inputs
-``scan_out``         out    8    scan chain outputs
-===================  =====  ===  ===================================================
+``rsp_last``         out    1     last word of a response
+``scan_en``          in     1     scan shift enable, 0 in functional mode
+``scan_in``          in     8     scan chain inputs
+``scan_out``         out    8     scan chain outputs
+===================  =====  ====  ===================================================
 
 A transfer takes place on a rising edge where valid and ready are both high.
 A source may raise valid at any time and holds the beat until it is taken.
@@ -59,7 +59,7 @@ stream            bits         content
                   others       ignored
 ``cin_tdata``     [9:0]        luma ``Y``
                   [25:16]      chroma sample of the pixel (Cb at even ``x``,
-                                Cr at odd ``x``)
+                               Cr at odd ``x``)
                   others       ignored
 ``cout_tdata``    [9:0]        corrected luma ``Y'``
                   [25:16]      chroma sample, unchanged

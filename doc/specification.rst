@@ -186,13 +186,13 @@ that ``G`` lies in [GAIN_MIN, GAIN_MAX], so ``G`` needs no clamp.
 Fit and parameter formats
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  =======  ==========================================  ============
-field      bits     format                                      range
-=========  =======  ==========================================  ============
-``G``      [15:0]   unsigned Q2.14, 0x4000 is 1.0               0 to 3.99994
-``O``      [30:16]  signed Q11.4, two's complement, in LSB      -1024 to 1023.9375
+=========  =======  ===========================================  ============
+field      bits     format                                       range
+=========  =======  ===========================================  ============
+``G``      [15:0]   unsigned Q2.14, 0x4000 is 1.0                0 to 3.99994
+``O``      [30:16]  signed Q11.4, two's complement, in LSB       -1024 to 1023.9375
 ``V``      [31]     valid (fit) or updated (filtered, smoothed)
-=========  =======  ==========================================  ============
+=========  =======  ===========================================  ============
 
 Regression bias
 ~~~~~~~~~~~~~~~
@@ -591,17 +591,17 @@ revision keeps.
 Units
 -----
 
-=============  ============  ==========================================  ===========
-unit           instance      function                                    memories
-=============  ============  ==========================================  ===========
-statistics     ``u_stats``   analysis input, rejection, accumulation     S0 to S3
-solver         ``u_solver``  fit of each block                           none
-outlier        ``u_outlier`` ring of fits, 3 x 3 filter, refill           R
-smoother       ``u_smoother`` temporal smoothing, field records            none
-parameters     ``u_params``  seven banks and their arbiter               E0-E3, O0-O2
-correction     ``u_correct`` correction input, interpolation, output     none
-control        ``u_control`` packets, registers, counters, frame records none
-=============  ============  ==========================================  ===========
+=============  ==============  ===========================================  ===========
+unit           instance        function                                     memories
+=============  ==============  ===========================================  ===========
+statistics     ``u_stats``     analysis input, rejection, accumulation      S0 to S3
+solver         ``u_solver``    fit of each block                            none
+outlier        ``u_outlier``   ring of fits, 3 x 3 filter, refill           R
+smoother       ``u_smoother``  temporal smoothing, field records            none
+parameters     ``u_params``    seven banks and their arbiter                E0-E3, O0-O2
+correction     ``u_correct``   correction input, interpolation, output      none
+control        ``u_control``   packets, registers, counters, frame records  none
+=============  ==============  ===========================================  ===========
 
 The units share ``clk``, the registered reset ``reset`` (active high, one
 register after ``rst_n``) and ``scan_en``. The units that own a port also

@@ -1,5 +1,5 @@
 eco-3: the routed-database repair without clock repair
-=====================================================
+======================================================
 
 eco-3 repeats eco-2 on route-4's routed database and parasitics, with the
 clock tree left alone. The repair resized 28 cells, swapped pins on 16 and

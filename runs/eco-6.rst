@@ -1,5 +1,5 @@
 eco-6: a weak clock leaf made stronger instead of buffered at its pins
-=====================================================================
+======================================================================
 
 rev2-6 failed the own clock report at slow by 1 ps (spread 0.601 ns
 against 0.6). Its latest sinks hang on a leaf of the statistics unit's

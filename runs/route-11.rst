@@ -145,22 +145,22 @@ Each SRAM's worst A_DOUT load at slow, from ``make sram-report``: at
 global placement without the channel step (the same floorplan, run by hand
 with the step left out), with it, and on the routed design:
 
-==============================  ===============  ===============  ===============
-SRAM                            placed, before   placed, after    routed
-==============================  ===============  ===============  ===============
-u_outlier.u_mem_ring            74.0 fF, 368 um  7.2 fF, 23 um    8.1 fF, 23 um
-u_params.u_bank_e0              31.6 fF, 149 um  7.1 fF, 23 um    9.4 fF, 35 um
-u_params.u_bank_e1              163.4 fF, 830 um 7.1 fF, 23 um    11.2 fF, 34 um
-u_params.u_bank_e2              73.2 fF, 364 um  7.1 fF, 23 um    8.3 fF, 27 um
-u_params.u_bank_e3              101.0 fF, 508 um 7.1 fF, 23 um    9.4 fF, 32 um
-u_params.u_bank_o0              41.7 fF, 202 um  7.4 fF, 25 um    8.1 fF, 23 um
-u_params.u_bank_o1              169.8 fF, 862 um 7.4 fF, 25 um    11.3 fF, 37 um
-u_params.u_bank_o2              48.3 fF, 236 um  7.4 fF, 25 um    9.9 fF, 32 um
-u_stats.u_mem_s0                87.1 fF, 423 um  82.8 fF, 401 um  32.0 fF, 158 um
-u_stats.u_mem_s1                26.1 fF, 109 um  25.9 fF, 108 um  25.3 fF, 94 um
-u_stats.u_mem_s2                79.5 fF, 385 um  77.7 fF, 375 um  34.1 fF, 123 um
-u_stats.u_mem_s3                19.3 fF, 74 um   20.9 fF, 82 um   29.0 fF, 89 um
-==============================  ===============  ===============  ===============
+==============================  ================  ===============  ===============
+SRAM                            placed, before    placed, after    routed
+==============================  ================  ===============  ===============
+u_outlier.u_mem_ring            74.0 fF, 368 um   7.2 fF, 23 um    8.1 fF, 23 um
+u_params.u_bank_e0              31.6 fF, 149 um   7.1 fF, 23 um    9.4 fF, 35 um
+u_params.u_bank_e1              163.4 fF, 830 um  7.1 fF, 23 um    11.2 fF, 34 um
+u_params.u_bank_e2              73.2 fF, 364 um   7.1 fF, 23 um    8.3 fF, 27 um
+u_params.u_bank_e3              101.0 fF, 508 um  7.1 fF, 23 um    9.4 fF, 32 um
+u_params.u_bank_o0              41.7 fF, 202 um   7.4 fF, 25 um    8.1 fF, 23 um
+u_params.u_bank_o1              169.8 fF, 862 um  7.4 fF, 25 um    11.3 fF, 37 um
+u_params.u_bank_o2              48.3 fF, 236 um   7.4 fF, 25 um    9.9 fF, 32 um
+u_stats.u_mem_s0                87.1 fF, 423 um   82.8 fF, 401 um  32.0 fF, 158 um
+u_stats.u_mem_s1                26.1 fF, 109 um   25.9 fF, 108 um  25.3 fF, 94 um
+u_stats.u_mem_s2                79.5 fF, 385 um   77.7 fF, 375 um  34.1 fF, 123 um
+u_stats.u_mem_s3                19.3 fF, 74 um    20.9 fF, 82 um   29.0 fF, 89 um
+==============================  ================  ===============  ===============
 
 Lengths are half-perimeters. The statistics SRAMs feed multiplexers, which
 the step leaves to the placer; their placed figures are before the repair

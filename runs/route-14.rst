@@ -64,29 +64,29 @@ beside its pins.
 Figures
 -------
 
-================================  ==========================  ==========================
-figure                            revision 1, route-14        revision 2, rev2-6
-================================  ==========================  ==========================
-verdict                           SIGNOFF PASS                SIGNOFF PASS
-setup, slow                       +0.196 ns                   +0.104 ns
-hold, fast                        +0.033 ns                   +0.031 ns
-clock at slow, own report         2.771 ns, spread 0.542 ns   2.757 ns, spread 0.601 ns
-                                                              (FAIL)
-clock at typical, fast            1.870, 0.423; 1.336,        1.780, 0.412; 1.226,
-                                  0.351 ns                    0.297 ns
-utilization, own report           49.40%                      52.09%
-idle power, own script            11.3%                       11.5%
-cell area, sign-off               802,478 um2                 802,397 um2
-power, sign-off                   23.98 mW                    25.03 mW
-statistics SRAM read data         13.1 to 17.0 fF, none       14.4 to 16.9 fF, none
-                                  buffered                    buffered
-setup from A_DOUT, S0 to S3       +1.116, +0.849, +1.210,     +1.551, +0.622, +1.564,
-                                  +0.731 ns                   +0.538 ns
-hold at SRAM inputs, fast         +0.033 ns                   +0.031 ns
-hand-off SDC check                pass (6 files, under 1 ps)  pass (6 files, under 1 ps)
-scan shift, four-state reset      pass                        pass
+================================  ===========================  ==========================
+figure                            revision 1, route-14         revision 2, rev2-6
+================================  ===========================  ==========================
+verdict                           SIGNOFF PASS                 SIGNOFF PASS
+setup, slow                       +0.196 ns                    +0.104 ns
+hold, fast                        +0.033 ns                    +0.031 ns
+clock at slow, own report         2.771 ns, spread 0.542 ns    2.757 ns, spread 0.601 ns
+                                                               (FAIL)
+clock at typical, fast            1.870, 0.423; 1.336,         1.780, 0.412; 1.226,
+                                  0.351 ns                     0.297 ns
+utilization, own report           49.40%                       52.09%
+idle power, own script            11.3%                        11.5%
+cell area, sign-off               802,478 um2                  802,397 um2
+power, sign-off                   23.98 mW                     25.03 mW
+statistics SRAM read data         13.1 to 17.0 fF, none        14.4 to 16.9 fF, none
+                                  buffered                     buffered
+setup from A_DOUT, S0 to S3       +1.116, +0.849, +1.210,      +1.551, +0.622, +1.564,
+                                  +0.731 ns                    +0.538 ns
+hold at SRAM inputs, fast         +0.033 ns                    +0.031 ns
+hand-off SDC check                pass (6 files, under 1 ps)   pass (6 files, under 1 ps)
+scan shift, four-state reset      pass                         pass
 pin comparison                    pass (revision 2 against 1)
-================================  ==========================  ==========================
+================================  ===========================  ==========================
 
 No SRAM output drives a buffer in either revision. Every bank and the
 ring read 7.8 to 25.1 fF.

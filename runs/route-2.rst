@@ -72,19 +72,19 @@ line was therefore not reached.
 The project's own scripts on the same database, with the flow's extracted
 parasitics:
 
-=========================================  ========  ==========================
-figure                                     limit     route-2
-=========================================  ========  ==========================
-insertion delay, slow (ns)                 3.0       2.46
-spread over all sinks, slow / fast (ns)    0.6       0.65 / 0.47 (fail at slow)
-utilization, cells and macros              50%       50.39% (fail)
-standard-cell area (um2)                             773,194
-standard cells                                       50,822
-hold and delay cells, to SRAM inputs                 830, 725
-worst hold at SRAM inputs, slow / fast (ns)          +0.060 / -0.000
-worst setup from A_DOUT, slow (ns)                   +0.180
-idle over full-load standard-cell power    15%       11.4% (3.60 / 31.54 mW)
-=========================================  ========  ==========================
+===========================================  ========  ==========================
+figure                                       limit     route-2
+===========================================  ========  ==========================
+insertion delay, slow (ns)                   3.0       2.46
+spread over all sinks, slow / fast (ns)      0.6       0.65 / 0.47 (fail at slow)
+utilization, cells and macros                50%       50.39% (fail)
+standard-cell area (um2)                               773,194
+standard cells                                         50,822
+hold and delay cells, to SRAM inputs                   830, 725
+worst hold at SRAM inputs, slow / fast (ns)            +0.060 / -0.000
+worst setup from A_DOUT, slow (ns)                     +0.180
+idle over full-load standard-cell power      15%       11.4% (3.60 / 31.54 mW)
+===========================================  ========  ==========================
 
 Idle power is from a zero-delay simulation of the workload on the routed
 netlist at the typical corner, with the SPEF of the flow's final report

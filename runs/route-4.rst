@@ -63,21 +63,21 @@ c117cc0 writes the counters as separate registers.
 The project's own checks
 ------------------------
 
-==============================  ===================  ===================  ======
-check                           limit                route-4              result
-==============================  ===================  ===================  ======
-insertion delay, slow           3.0 ns               3.121 ns             FAIL
-spread of arrivals, slow        0.6 ns               0.912 ns             FAIL
-insertion, spread, fast         3.0 ns, 0.6 ns       1.541, 0.543 ns      pass
-utilization                     50%                  49.84%               pass
+==============================  ===================  ====================  ======
+check                           limit                route-4               result
+==============================  ===================  ====================  ======
+insertion delay, slow           3.0 ns               3.121 ns              FAIL
+spread of arrivals, slow        0.6 ns               0.912 ns              FAIL
+insertion, spread, fast         3.0 ns, 0.6 ns       1.541, 0.543 ns       pass
+utilization                     50%                  49.84%                pass
 standard-cell area                                   774,841 um2
 hold and delay cells                                 1,052 (875 at SRAMs)
-SRAM input hold, slow / fast    0                    -0.054 / -0.042 ns   FAIL
-SRAM read (A_DOUT) setup, slow  0                    -0.475 ns            FAIL
-idle power                      15% of full load     10.9%                pass
-scan shift, 8 chains            every bit            909 cycles           pass
-four-state reset                no unknown output    455 cycles           pass
-==============================  ===================  ===================  ======
+SRAM input hold, slow / fast    0                    -0.054 / -0.042 ns    FAIL
+SRAM read (A_DOUT) setup, slow  0                    -0.475 ns             FAIL
+idle power                      15% of full load     10.9%                 pass
+scan shift, 8 chains            every bit            909 cycles            pass
+four-state reset                no unknown output    455 cycles            pass
+==============================  ===================  ====================  ======
 
 The clock report reads the routed design with the flow's extracted
 parasitics. At the tree step (cts-3) the same tree read 2.625 ns and 0.372

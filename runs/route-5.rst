@@ -99,20 +99,20 @@ route-6 (see its record).
 The project's own checks
 ------------------------
 
-==============================  ===================  ===================  ======
-check                           limit                route-5              result
-==============================  ===================  ===================  ======
-insertion delay, slow           3.0 ns               3.139 ns             FAIL
-spread of arrivals, slow        0.6 ns               0.929 ns             FAIL
-spread of arrivals, typical     0.6 ns               0.647 ns             FAIL
-insertion, spread, fast         3.0 ns, 0.6 ns       1.600, 0.492 ns      pass
-utilization                     50%                  50.46%               FAIL
+==============================  ===================  ====================  ======
+check                           limit                route-5               result
+==============================  ===================  ====================  ======
+insertion delay, slow           3.0 ns               3.139 ns              FAIL
+spread of arrivals, slow        0.6 ns               0.929 ns              FAIL
+spread of arrivals, typical     0.6 ns               0.647 ns              FAIL
+insertion, spread, fast         3.0 ns, 0.6 ns       1.600, 0.492 ns       pass
+utilization                     50%                  50.46%                FAIL
 standard-cell area                                   800,922 um2
 cells                                                51,895
 hold and delay cells                                 1,088 (851 at SRAMs)
-SRAM input hold, slow / fast    0                    +0.057 / +0.030 ns   pass
-SRAM read (A_DOUT) setup, slow  0                    -0.563 ns            FAIL
-==============================  ===================  ===================  ======
+SRAM input hold, slow / fast    0                    +0.057 / +0.030 ns    pass
+SRAM read (A_DOUT) setup, slow  0                    -0.563 ns             FAIL
+==============================  ===================  ====================  ======
 
 The utilization is over 50% on the old outline. The outline is now 2,916.48
 x 1,459.08 um, which puts route-5's cells and macros at 49.5%.

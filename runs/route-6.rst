@@ -1,5 +1,5 @@
 route-6: the fixed outline, and the repair with sign-off's extraction in two rounds
-==================================================================================
+===================================================================================
 
 route-6 is the full flow (``make final``, 8 threads) from the frozen RTL's
 scan netlist on the outline fixed at the freeze, 2,916.48 x 1,459.08 um,
@@ -51,19 +51,19 @@ Measured on a new extraction of 6_final.odb (flow/extract.tcl), with OpenSTA
 at each corner in a session of its own, the project's clock report and
 design report. Sign-off was not run on route-6.
 
-==============================  ===================  ===================  ======
-figure                          limit                route-6              result
-==============================  ===================  ===================  ======
-setup, func slow                0                    -0.250 ns            FAIL
+==============================  ===================  ====================  ======
+figure                          limit                route-6               result
+==============================  ===================  ====================  ======
+setup, func slow                0                    -0.250 ns             FAIL
 setup TNS, slow                                      -1.44 ns
-hold, slow / fast               0                    +0.021 / +0.040 ns   pass
-insertion delay, slow           3.0 ns               3.374 ns             FAIL
-spread of arrivals, slow        0.6 ns               1.160 ns             FAIL
-insertion, spread, fast         3.0 ns, 0.6 ns       1.379, 0.382 ns      pass
-utilization                     50%                  49.59%               pass
+hold, slow / fast               0                    +0.021 / +0.040 ns    pass
+insertion delay, slow           3.0 ns               3.374 ns              FAIL
+spread of arrivals, slow        0.6 ns               1.160 ns              FAIL
+insertion, spread, fast         3.0 ns, 0.6 ns       1.379, 0.382 ns       pass
+utilization                     50%                  49.59%                pass
 standard cells                                       52,064, 808,012 um2
 hold and delay cells                                 1,153 (844 at SRAMs)
-==============================  ===================  ===================  ======
+==============================  ===================  ====================  ======
 
 The worst setup paths are ``u_stats.entry_c[0]`` (-0.250 ns) and the
 solver's ``product`` register (-0.203 ns). Slew is still over at three SRAM

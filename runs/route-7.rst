@@ -58,23 +58,23 @@ The project's own checks
 On flow/extract.tcl's extraction of 6_final.odb (slow SPEF equal to
 sign-off's), one corner to a session:
 
-==============================  ===================  ===================  ======
-check                           limit                route-7              result
-==============================  ===================  ===================  ======
-insertion delay, slow           3.0 ns               2.755 ns             pass
-spread of arrivals, slow        0.6 ns               0.468 ns             pass
-insertion, spread, typical      3.0 ns, 0.6 ns       1.824, 0.346 ns      pass
-insertion, spread, fast         3.0 ns, 0.6 ns       1.285, 0.303 ns      pass
-utilization                     50%                  49.58%               pass
+==============================  ===================  ====================  ======
+check                           limit                route-7               result
+==============================  ===================  ====================  ======
+insertion delay, slow           3.0 ns               2.755 ns              pass
+spread of arrivals, slow        0.6 ns               0.468 ns              pass
+insertion, spread, typical      3.0 ns, 0.6 ns       1.824, 0.346 ns       pass
+insertion, spread, fast         3.0 ns, 0.6 ns       1.285, 0.303 ns       pass
+utilization                     50%                  49.58%                pass
 standard cells                                       52,075, 807,609 um2
 hold and delay cells                                 1,219 (829 at SRAMs)
-SRAM input hold, slow           0                    +0.009 ns            pass
-SRAM read (A_DOUT) setup, slow  0                    +0.107 ns            pass
-idle power                      15% of full load     11.0%                pass
-setup, slow (OpenSTA)           0                    -0.590 ns            FAIL
-hold, slow / typical / fast     0                    +0.009 / +0.061 /    pass
+SRAM input hold, slow           0                    +0.009 ns             pass
+SRAM read (A_DOUT) setup, slow  0                    +0.107 ns             pass
+idle power                      15% of full load     11.0%                 pass
+setup, slow (OpenSTA)           0                    -0.590 ns             FAIL
+hold, slow / typical / fast     0                    +0.009 / +0.061 /     pass
                                                      +0.060 ns
-==============================  ===================  ===================  ======
+==============================  ===================  ====================  ======
 
 The design report's fast-corner lines read the slow SPEF and are not used
 here; the fast hold figure comes from OpenSTA on the fast SPEF.

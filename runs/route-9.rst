@@ -56,22 +56,22 @@ The project's own checks
 
 On flow/extract.tcl's extraction of 6_final.odb, one corner to a session:
 
-==============================  ===================  ===================  ======
-check                           limit                route-9              result
-==============================  ===================  ===================  ======
-setup, slow (OpenSTA)           0                    +0.016 ns            pass
-hold, slow / fast               0                    +0.045 / +0.032 ns   pass
-insertion delay, slow           3.0 ns               2.878 ns             pass
-spread of arrivals, slow        0.6 ns               0.586 ns             pass
-insertion, spread, typical      3.0 ns, 0.6 ns       1.940, 0.468 ns      pass
-insertion, spread, fast         3.0 ns, 0.6 ns       1.382, 0.408 ns      pass
-utilization                     50%                  49.74%               pass
+==============================  ===================  ====================  ======
+check                           limit                route-9               result
+==============================  ===================  ====================  ======
+setup, slow (OpenSTA)           0                    +0.016 ns             pass
+hold, slow / fast               0                    +0.045 / +0.032 ns    pass
+insertion delay, slow           3.0 ns               2.878 ns              pass
+spread of arrivals, slow        0.6 ns               0.586 ns              pass
+insertion, spread, typical      3.0 ns, 0.6 ns       1.940, 0.468 ns       pass
+insertion, spread, fast         3.0 ns, 0.6 ns       1.382, 0.408 ns       pass
+utilization                     50%                  49.74%                pass
 standard cells                                       52,261, 814,500 um2
 hold and delay cells                                 1,252 (836 at SRAMs)
-SRAM input hold, slow           0                    +0.045 ns            pass
-SRAM read (A_DOUT) setup, slow  0                    +0.127 ns            pass
-idle power                      15% of full load     11.1%                pass
-==============================  ===================  ===================  ======
+SRAM input hold, slow           0                    +0.045 ns             pass
+SRAM read (A_DOUT) setup, slow  0                    +0.127 ns             pass
+idle power                      15% of full load     11.1%                 pass
+==============================  ===================  ====================  ======
 
 The clock figures equal route-8's: the skewed registers' arrivals stay
 inside the range of the others.
