@@ -245,9 +245,10 @@ design-report:
 IDLE_POWER_ODB ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.odb
 IDLE_POWER_SPEF ?= $(BUILD)/results/ihp-sg13g2/$(DESIGN)/base/6_final.spef
 
+# Each revision works in a folder of its own, since make signoff runs both side by side.
 .PHONY: idle-power
 idle-power:
-	python3 scripts/idle_power.py --odb $(IDLE_POWER_ODB) --spef $(IDLE_POWER_SPEF)
+	python3 scripts/idle_power.py --odb $(IDLE_POWER_ODB) --spef $(IDLE_POWER_SPEF) --work $(BUILD)/idle_power
 
 # HAND-OFF VIEWS
 
